@@ -74,6 +74,13 @@ set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clo
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_fab]
 
 # scan ports
-# The chains carry data only in shift mode, where the shift constraints time them at 40 ns.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+set pix_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set pix_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$pix -max 1.0 $pix_scan_in
+set_input_delay {*}$pix -min 0.0 $pix_scan_in
+set_output_delay {*}$pix -max 1.0 $pix_scan_out
+set_output_delay {*}$pix -min 0.0 $pix_scan_out
+set_input_delay {*}$fab -max 1.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$fab -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fab -max 1.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$fab -min 0.0 [get_ports {scan_out[15]}]

@@ -13,6 +13,30 @@ sdc = ["constraints/bulbul_hr_func.sdc"]
 name = "shift"
 sdc = ["constraints/bulbul_hr_shift.sdc"]
 
+# fabric reset, released on clk_fab
+[[timing.port]]
+name = ["rst_fab_n"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+# scan ports, idle in func
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# every port under the tester in shift
+[[timing.port]]
+name = ["rst_pix_n", "rst_fab_n", "mv_*", "ip_*", "rf_*", "px_*", "ahb_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
