@@ -1,0 +1,83 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn place image clean FORCE
+
+include tools/tools.mk
+
+DESIGN := bulbul_hr
+BUILD_DIR ?= build/$(DESIGN)
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+RTL_FILES ?= rtl/hr_pkg.sv $(filter-out rtl/hr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_SDC ?= constraints/$(DESIGN)_func.sdc
+FLOW_SDC ?= $(SYNTH_SDC)
+OPENROAD ?= openroad
+
+export DESIGN BUILD_DIR MACROS RTL_FILES SYNTH_SDC FLOW_SDC SYNTH_THREADS PNR_THREADS
+
+all: place
+
+# a stage reruns when the content of its inputs or settings changes, whatever their dates
+update_stamp = mkdir -p $(@D); \
+	{ sha256sum $(1); echo '$(2)'; } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@$(call update_stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk,$(MACROS) $(RTL_FILES))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	STAGE_DIR=$(SYNTH_DIR) $(synth_command) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# layout stages, each reading the database of the one before
+FLOW_SETTINGS := flow/settings.tcl
+
+FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
+SCAN_DIR := $(BUILD_DIR)/scan
+PDN_DIR := $(BUILD_DIR)/pdn
+PLACE_DIR := $(BUILD_DIR)/place
+
+floorplan: $(FLOORPLAN_DIR)/$(DESIGN).odb
+scan: $(SCAN_DIR)/$(DESIGN).odb
+pdn: $(PDN_DIR)/$(DESIGN).odb
+place: $(PLACE_DIR)/$(DESIGN).odb
+
+$(FLOORPLAN_DIR)/inputs.sha256: FORCE
+	@$(call update_stamp,$(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS) flow/floorplan.tcl tools/tools.mk,floorplan)
+
+$(FLOORPLAN_DIR)/$(DESIGN).odb: $(FLOORPLAN_DIR)/inputs.sha256 $(SYNTH_NETLIST)
+	STAGE_DIR=$(FLOORPLAN_DIR) $(pnr_command) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
+
+$(SCAN_DIR)/inputs.sha256: FORCE
+	@$(call update_stamp,$(FLOORPLAN_DIR)/$(DESIGN).odb $(FLOW_SETTINGS) flow/scan_swap.tcl tools/tools.mk,scan)
+
+$(SCAN_DIR)/$(DESIGN).odb: $(SCAN_DIR)/inputs.sha256 $(FLOORPLAN_DIR)/$(DESIGN).odb
+	STAGE_DIR=$(SCAN_DIR) $(pnr_command) flow/scan_swap.tcl 2>&1 | tee $(SCAN_DIR)/scan_swap.log
+
+$(PDN_DIR)/inputs.sha256: FORCE
+	@$(call update_stamp,$(SCAN_DIR)/$(DESIGN).odb $(FLOW_SETTINGS) flow/pdn.tcl tools/tools.mk,pdn)
+
+$(PDN_DIR)/$(DESIGN).odb: $(PDN_DIR)/inputs.sha256 $(SCAN_DIR)/$(DESIGN).odb
+	STAGE_DIR=$(PDN_DIR) $(pnr_command) flow/pdn.tcl 2>&1 | tee $(PDN_DIR)/pdn.log
+
+$(PLACE_DIR)/inputs.sha256: FORCE
+	@$(call update_stamp,$(PDN_DIR)/$(DESIGN).odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/place.tcl tools/tools.mk,place)
+
+$(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256 $(PDN_DIR)/$(DESIGN).odb
+	STAGE_DIR=$(PLACE_DIR) $(pnr_command) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+
+# layout picture from the placed DEF
+image: runs/images/place.png
+
+runs/images/place.png: $(PLACE_DIR)/$(DESIGN).odb flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACE_DIR)/$(DESIGN).def IMAGE_FILE=$@ \
+		$(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(PLACE_DIR)/image.log
+
+clean:
+	rm -rf $(BUILD_DIR)

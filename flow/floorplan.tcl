@@ -1,0 +1,247 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_views
+read_verilog $build/synth/$design.v
+link_design $design
+read_sdc $::env(FLOW_SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+
+proc um {value} { expr {round($value * $::dbu)} }
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+
+# cell and macro areas of the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set bank_width [expr {[[[ord::get_db] findMaster $line_bank] getWidth] / double($dbu)}]
+set bank_height [expr {[[[ord::get_db] findMaster $line_bank] getHeight] / double($dbu)}]
+set row_width [expr {[[[ord::get_db] findMaster $vector_row] getWidth] / double($dbu)}]
+set row_height_um [expr {[[[ord::get_db] findMaster $vector_row] getHeight] / double($dbu)}]
+set pair_height [expr {2 * $bank_height + $bank_channel}]
+set pair_step [expr {$pair_height + $back_gap}]
+set gap_per_channel [expr {$channel_wires * $gap_pitch / ($gap_layers * $gap_use)}]
+set gap_refill [expr {$refill_wires * $gap_pitch / ($gap_layers * $gap_use)}]
+
+# the core is the die less its margin, and the notch keeps the same margin
+proc l_core_area {height} {
+    set width [expr {$::aspect_ratio * $height}]
+    set margin $::core_margin
+    expr {($width - 2 * $margin) * ($height - 2 * $margin) - $width * $height / 4.0}
+}
+
+# outline from utilization: the final revision's cells at 63% of the L core less the srams
+set needed [expr {$cell_area * $final_growth / $utilization + $macro_area}]
+set height_utilization 500.0
+while {[l_core_area $height_utilization] < $needed} {
+    set height_utilization [expr {$height_utilization + 1.0}]
+}
+
+# Face-to-face pairs run down the west edge. The lowest of them share their
+# channel's exit with the south leg, whose pairs stand in columns of one to
+# three, every channel opening east into the gap beside its column.
+proc arrange {height} {
+    set width [expr {$::aspect_ratio * $height}]
+    set margin $::core_margin
+    set pairs_needed [expr {[llength [get_line_banks]] / 2}]
+    set notch_x [expr {$width / 2 - $margin}]
+    set notch_y [expr {$height / 2 - $margin}]
+
+    set row_pair_height [expr {2 * $::row_height_um + $::vector_channel}]
+    set row_x [expr {$notch_x - $::macro_halo - $::row_width}]
+    if {$row_x - ($margin + $::bank_width) < $::band_least} { return {} }
+
+    set west_count [expr {int(($height - 2 * $margin + $::back_gap) / $::pair_step)}]
+    for {set rows 1} {$rows <= 3} {incr rows} {
+        set south_top [expr {$margin + $rows * $::pair_height + ($rows - 1) * $::back_gap}]
+        if {$south_top + $::band_least > $notch_y} { break }
+
+        set west {}
+        set shared 0
+        for {set i 0} {$i < min($west_count, $pairs_needed)} {incr i} {
+            set y [expr {$height - $margin - $::pair_height - $i * $::pair_step}]
+            lappend west [list $margin $y]
+            if {$y + $::bank_height + $::bank_channel / 2 < $south_top} { incr shared }
+        }
+        set gap_west [expr {$shared * $::gap_per_channel + $::gap_refill}]
+        set gap_column [expr {$rows * $::gap_per_channel + $::gap_refill}]
+        set south_x [expr {$margin + $::bank_width + $gap_west}]
+        set columns [expr {int(($width - $margin - $south_x) / ($::bank_width + $gap_column))}]
+
+        set south {}
+        for {set c 0} {$c < $columns} {incr c} {
+            for {set r 0} {$r < $rows} {incr r} {
+                set x [expr {$south_x + $c * ($::bank_width + $gap_column)}]
+                lappend south [list $x [expr {$margin + $r * $::pair_step}]]
+            }
+        }
+        set south_count [expr {$pairs_needed - [llength $west]}]
+        if {$south_count < 1 || [llength $south] < $south_count} { continue }
+
+        set row_y [expr {($notch_y + $height - $margin) / 2 - $row_pair_height / 2}]
+        return [dict create width $width height $height rows $rows \
+            gap_west $gap_west gap_column $gap_column south_x $south_x \
+            pairs [concat $west [lrange $south 0 [expr {$south_count - 1}]]] \
+            vector_rows [list $row_x $row_y]]
+    }
+    return {}
+}
+
+proc get_line_banks {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $::line_bank} { lappend found $inst }
+    }
+    return $found
+}
+
+proc get_vector_rows {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $::vector_row} { lappend found $inst }
+    }
+    return [lsort -command compare_names $found]
+}
+
+# previous frame before next frame, then by bank number
+proc bank_key {inst} {
+    set name [$inst getName]
+    set frame [expr {[string match *next* $name] ? 1 : 0}]
+    regexp {(\d+)\D*$} $name -> number
+    return [expr {$frame * 100 + $number}]
+}
+
+proc compare_names {a b} {
+    expr {[bank_key $a] - [bank_key $b]}
+}
+
+# outline from the sram arrangement
+set height_arrangement 1000.0
+while {[set arrangement [arrange $height_arrangement]] eq {}} {
+    set height_arrangement [expr {$height_arrangement + 5.0}]
+    if {$height_arrangement > 4000} { error "no sram arrangement fits" }
+}
+
+set height [expr {max($height_utilization, $height_arrangement)}]
+set core_rows [expr {int(ceil(($height - 2 * $core_margin) / $row_height))}]
+set height [expr {2 * $core_margin + $core_rows * $row_height}]
+set width [snap [expr {$aspect_ratio * $height}] [expr {2 * $site_width}]]
+set arrangement [arrange $height]
+set l_area [expr {0.75 * $width * $height}]
+
+puts [format "outline: cells %.0f um2, srams %.0f um2" $cell_area $macro_area]
+puts [format "outline: utilization gives H %.1f um, sram arrangement gives H %.1f um" $height_utilization $height_arrangement]
+puts [format "outline: die %.2f x %.2f um, L area %.3f mm2, notch %.2f x %.2f um" $width $height [expr {$l_area / 1e6}] [expr {$width / 2}] [expr {$height / 2}]]
+puts [format "outline: base utilization %.1f%%, final %.1f%%" \
+    [expr {100 * $cell_area / ([l_core_area $height] - $macro_area)}] \
+    [expr {100 * $cell_area * $final_growth / ([l_core_area $height] - $macro_area)}]]
+puts [format "outline: south leg %d rows, gaps %.1f um west and %.1f um between columns" \
+    [dict get $arrangement rows] [dict get $arrangement gap_west] [dict get $arrangement gap_column]]
+if {$l_area > $outline_limit_um2} { error "the L area exceeds 7 mm2" }
+
+# die, core and rows
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $width $height] \
+    -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+
+# notch for the motion-compensation block
+set notch [list [expr {$width / 2}] [expr {$height / 2}] $width $height]
+set notch_keepout [list [expr {$width / 2 - $core_margin}] [expr {$height / 2 - $core_margin}] $width $height]
+create_blockage -region $notch_keepout
+foreach name $blocked_layers {
+    set layer [$tech findLayer $name]
+    odb::dbObstruction_create $block $layer {*}[lmap value $notch {um $value}]
+}
+
+# line banks in face-to-face pairs, mirrored bank below
+set banks [lsort -command compare_names [get_line_banks]]
+set index 0
+foreach pair [dict get $arrangement pairs] {
+    lassign $pair x y
+    set lower [lindex $banks $index]
+    set upper [lindex $banks [expr {$index + 1}]]
+    place_macro -exact -macro_name [$lower getName] -orientation MX \
+        -location [list [snap $x $site_width] [snap $y 0.42]]
+    place_macro -exact -macro_name [$upper getName] -orientation R0 \
+        -location [list [snap $x $site_width] [snap [expr {$y + $bank_height + $bank_channel}] 0.42]]
+    incr index 2
+}
+
+# vector rows as one pair against the notch's west edge
+lassign [dict get $arrangement vector_rows] x y
+lassign [get_vector_rows] lower upper
+place_macro -exact -macro_name [$lower getName] -orientation MX \
+    -location [list [snap $x $site_width] [snap $y 0.42]]
+place_macro -exact -macro_name [$upper getName] -orientation R0 \
+    -location [list [snap $x $site_width] [snap [expr {$y + $row_height_um + $vector_channel}] 0.42]]
+
+foreach inst [concat $banks [get_vector_rows]] {
+    $inst setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
+
+# pins
+proc ports_like {pattern} {
+    lsort -dictionary [lmap term [$::block getBTerms] {
+        if {[string match $pattern [$term getName]]} { $term getName } else { continue }
+    }]
+}
+
+proc place_column {names layer x y_start step args} {
+    set y $y_start
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x [snap $y 0.42]] {*}$args
+        set y [expr {$y + $step}]
+    }
+}
+
+proc place_line {names layer y x_start step args} {
+    set x $x_start
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list [snap $x 0.48] $y] {*}$args
+        set x [expr {$x + $step}]
+    }
+}
+
+set half_width [expr {$width / 2}]
+set half_height [expr {$height / 2}]
+
+# notch west edge: clock and reset at the inner corner, then the vector stream
+set notch_west [concat clk_pix rst_pix_n [ports_like mv_*]]
+place_column $notch_west $pin_layer_horizontal [expr {$half_width - 0.5}] [expr {$half_height + 10}] 1.68
+
+# notch south edge: interpolated pixels from the inner corner eastwards
+place_line [ports_like ip_*] $pin_layer_vertical [expr {$half_height - 0.5}] [expr {$half_width + 10}] 1.92
+
+# east edge below the notch: output stream
+place_column [ports_like px_*] $pin_layer_horizontal $width [expr {$half_height - 200}] 1.68 -force_to_die_boundary
+
+# south edge: each refill stream in the gap west of the banks it fills
+set gap_west_x [expr {$core_margin + $bank_width + $macro_halo}]
+set gap_column_x [expr {[dict get $arrangement south_x] + $bank_width + $macro_halo}]
+place_line [ports_like rf_prev_*] $pin_layer_vertical 0 $gap_west_x 0.96 -force_to_die_boundary
+place_line [ports_like rf_next_*] $pin_layer_vertical 0 $gap_column_x 0.96 -force_to_die_boundary
+
+# west edge: bus, fabric clock and reset, scan
+set west_pins [concat clk_fab rst_fab_n [ports_like ahb_*] [ports_like scan_*]]
+place_column $west_pins $pin_layer_horizontal 0 [expr {$height * 0.6}] 1.68 -force_to_die_boundary
+
+save_stage
+
+puts "floorplan: [llength $banks] line banks, [llength [get_vector_rows]] vector rows, [llength [$block getRows]] rows"

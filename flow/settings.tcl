@@ -1,0 +1,78 @@
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set stage_dir $::env(STAGE_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros $::env(MACROS)
+
+set_thread_count $::env(PNR_THREADS)
+
+# kit views
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach macro $macros {
+    lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+proc read_views {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach macro $::macros {
+        read_lef $::kit/sg13g2_sram/lef/$macro.lef
+    }
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc read_stage {stage} {
+    read_views
+    read_db $::build/$stage/$::design.odb
+}
+
+proc save_stage {} {
+    write_db $::stage_dir/$::design.odb
+    write_def $::stage_dir/$::design.def
+}
+
+# outline
+set aspect_ratio 1.4
+set utilization 0.63
+set final_growth 1.08
+set outline_limit_um2 7.0e6
+set core_margin 30.24
+set site_width 0.48
+set row_height 3.78
+
+# sram arrangement
+set line_bank RM_IHPSG13_1P_256x64_c2_bm_bist
+set vector_row RM_IHPSG13_1P_256x32_c2_bm_bist
+set bank_channel 65.0
+set vector_channel 45.0
+set back_gap 10.0
+set macro_halo 10.0
+set band_least 100.0
+set channel_wires 214
+set refill_wires 67
+set gap_pitch 0.48
+set gap_layers 2
+set gap_use 0.7
+
+# routing
+set signal_layers Metal2-Metal5
+set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopVia1 TopMetal1}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# power grid
+set rail_width 0.44
+set top_strap_width 5.0
+set top_strap_pitch 100.0
+set macro_strap_width 2.2
+set macro_strap_pitch 20.16
+
+# placement
+set place_density 0.62
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set derate 0.05
