@@ -118,6 +118,7 @@ proc get_vector_rows {} {
 proc bank_key {inst} {
     set name [$inst getName]
     set frame [expr {[string match *next* $name] ? 1 : 0}]
+    set number 0
     regexp {(\d+)\D*$} $name -> number
     return [expr {$frame * 100 + $number}]
 }
@@ -169,6 +170,19 @@ foreach name $blocked_layers {
     odb::dbObstruction_create $block $layer {*}[lmap value $notch {um $value}]
 }
 
+# rows end at the notch keep-out
+lassign [lmap value $notch_keepout {um $value}] keepout_x keepout_y
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} { continue }
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    set sites [expr {($keepout_x - $x) / [$site getWidth]}]
+    set row_name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $row_name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+}
 # line banks in face-to-face pairs, mirrored bank below
 set banks [lsort -command compare_names [get_line_banks]]
 set index 0
