@@ -14,6 +14,7 @@ foreach {layer adjustment} $layer_adjustments {
 
 # global placement
 global_placement -timing_driven -density $place_density -random_seed 1
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # buffers at the ports, then repair of slew, capacitance and fanout
 estimate_parasitics -placement

@@ -72,6 +72,12 @@ set top_strap_pitch 100.0
 set macro_strap_width 2.2
 set macro_strap_pitch 20.16
 
+# scan
+set scan_chains 16
+set scan_chain_limit 2000
+set scan_stripe 100.0
+set synchronizer_first_stage {*stage_1*}
+
 # placement
 set place_density 0.62
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
