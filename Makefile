@@ -47,28 +47,28 @@ scan: $(SCAN_DIR)/$(DESIGN).odb
 pdn: $(PDN_DIR)/$(DESIGN).odb
 place: $(PLACE_DIR)/$(DESIGN).odb
 
-$(FLOORPLAN_DIR)/inputs.sha256: FORCE
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	@$(call update_stamp,$(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS) flow/floorplan.tcl tools/tools.mk,floorplan)
 
-$(FLOORPLAN_DIR)/$(DESIGN).odb: $(FLOORPLAN_DIR)/inputs.sha256 $(SYNTH_NETLIST)
+$(FLOORPLAN_DIR)/$(DESIGN).odb: $(FLOORPLAN_DIR)/inputs.sha256
 	STAGE_DIR=$(FLOORPLAN_DIR) $(pnr_command) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
 
-$(SCAN_DIR)/inputs.sha256: FORCE
+$(SCAN_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/$(DESIGN).odb FORCE
 	@$(call update_stamp,$(FLOORPLAN_DIR)/$(DESIGN).odb $(FLOW_SETTINGS) flow/scan_swap.tcl tools/tools.mk,scan)
 
-$(SCAN_DIR)/$(DESIGN).odb: $(SCAN_DIR)/inputs.sha256 $(FLOORPLAN_DIR)/$(DESIGN).odb
+$(SCAN_DIR)/$(DESIGN).odb: $(SCAN_DIR)/inputs.sha256
 	STAGE_DIR=$(SCAN_DIR) $(pnr_command) flow/scan_swap.tcl 2>&1 | tee $(SCAN_DIR)/scan_swap.log
 
-$(PDN_DIR)/inputs.sha256: FORCE
+$(PDN_DIR)/inputs.sha256: $(SCAN_DIR)/$(DESIGN).odb FORCE
 	@$(call update_stamp,$(SCAN_DIR)/$(DESIGN).odb $(FLOW_SETTINGS) flow/pdn.tcl tools/tools.mk,pdn)
 
-$(PDN_DIR)/$(DESIGN).odb: $(PDN_DIR)/inputs.sha256 $(SCAN_DIR)/$(DESIGN).odb
+$(PDN_DIR)/$(DESIGN).odb: $(PDN_DIR)/inputs.sha256
 	STAGE_DIR=$(PDN_DIR) $(pnr_command) flow/pdn.tcl 2>&1 | tee $(PDN_DIR)/pdn.log
 
-$(PLACE_DIR)/inputs.sha256: FORCE
+$(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/$(DESIGN).odb FORCE
 	@$(call update_stamp,$(PDN_DIR)/$(DESIGN).odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/place.tcl tools/tools.mk,place)
 
-$(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256 $(PDN_DIR)/$(DESIGN).odb
+$(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(PLACE_DIR) $(pnr_command) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
 
 # layout picture from the placed DEF

@@ -236,12 +236,18 @@ proc place_line {names layer y x_start step args} {
 set half_width [expr {$width / 2}]
 set half_height [expr {$height / 2}]
 
+# Pins on the notch edges stand 0.65 um off the notch's blockage, which is
+# wide metal to the router and wants 0.6 um of spacing.
+set notch_pin_offset [expr {0.65 + $notch_pin_length / 2}]
+
 # notch west edge: clock and reset at the inner corner, then the vector stream
 set notch_west [concat clk_pix rst_pix_n [ports_like mv_*]]
-place_column $notch_west $pin_layer_horizontal [expr {$half_width - 0.5}] [expr {$half_height + 10}] 1.68
+place_column $notch_west $pin_layer_horizontal [expr {$half_width - $notch_pin_offset}] [expr {$half_height + 10}] 1.68 \
+    -pin_size [list $notch_pin_length 0.2]
 
 # notch south edge: interpolated pixels from the inner corner eastwards
-place_line [ports_like ip_*] $pin_layer_vertical [expr {$half_height - 0.5}] [expr {$half_width + 10}] 1.92
+place_line [ports_like ip_*] $pin_layer_vertical [expr {$half_height - $notch_pin_offset}] [expr {$half_width + 10}] 1.92 \
+    -pin_size [list 0.2 $notch_pin_length]
 
 # east edge below the notch: output stream
 place_column [ports_like px_*] $pin_layer_horizontal $width [expr {$half_height - 200}] 1.68 -force_to_die_boundary
