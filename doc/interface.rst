@@ -308,9 +308,9 @@ Each stream is in one of three relations to the pixel stream's frame.
        word is taken, and the next ``sof`` makes the stream matched.
 
 A pixel ``sof`` makes a stream that is not ahead behind. After a reset a
-stream is behind, so its first ``sof`` matches it to the frame that the pixel
-stream is in, or starts next. A stream is also held while the write-buffer
-entry of its next word's bank is full.
+stream is behind. Its first ``sof`` makes it matched when the pixel stream has
+had a ``sof`` since the reset, and ahead when it has not. A stream is also
+held while the write-buffer entry of its next word's bank is full.
 
 Residency
 ~~~~~~~~~
@@ -480,8 +480,9 @@ Requests that meet
      - taken and served normally
    * - a pixel beat or refill word in the first ``clk_pix`` cycle after the
        pixel domain leaves reset
-     - refill words are taken and discarded until ``sof``; the pixel beat
-       gives a pass-through pixel
+     - the pixel beat gives a pass-through pixel; ``rf_*_ready`` rises one
+       cycle later, and refill words are then taken and discarded until
+       ``sof``
    * - a pixel beat or refill word while the pixel domain is in reset
      - dropped; ``rf_*_ready`` is 0, no pixel comes out
 
