@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets and reported only the faults that they
+could show with a failing case. Rows 1 to 9 come from that review and rows 10
+to 15 from a second review of the corrected plan. The plan was fixed for each
+of them. A row whose test or run does not exist yet is marked as still open.
+
+The reviewers recomputed and found sound the SRAM areas, the read-path margin
+with the bank register next to the pins, the bank interleave and slot reuse,
+the refill bandwidth with the write buffer, the latency table, the run-buffer
+turnover, the vector-row access rate, the SRAM input hold, the port budgets of
+the registered ports and the scan chain capacity. These figures are derived in
+:doc:`plan`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Phase 0.5, vector (+2, 0), even output column 100. Both runs start at
+       odd columns (99 and 101), whose chroma byte is Cr, so Cr was sent
+       where Cb belongs. Every odd offset swapped Cb and Cr, and the final
+       revision's chroma sum compared Cb with Cr.
+     - high
+     - The output column's parity selects Cb or Cr from the fetched pixel's
+       own pair. The chroma sum compares like samples, and each candidate's
+       chroma travels with its luma through the sort.
+     - bench run ``phases``, still open
+   * - 2
+     - Line 0 with a vertical offset of −1 read the slot holding line 1,079
+       of the old frame. Column 991 with an offset of +32 needed columns
+       1,024 and 1,025, which map to word 0 of another slot. Lines 0 to 3
+       and 1,076 to 1,079 could never become resident.
+     - high
+     - Lines are clamped to the frame and columns to 0 to 1,023, repeating
+       the edge pixel. Residency counts only lines inside the frame. A
+       neighbour outside the slice is replaced by the block itself.
+     - bench run ``edges``, still open
+   * - 3
+     - With ``N_CAND`` from 4 to 6 the list kept the block, its neighbours
+       and the blocks above, so the previous field's vector, usually the
+       background, was never a candidate.
+     - medium
+     - The list is block, previous-field block, left, right, above,
+       previous-field above, above-left and above-right, cut from the end.
+       Eight fetch slots are kept at any ``N_CAND``.
+     - bench run ``candidates`` and the bench built with ``N_CAND`` = 4
+       (``make sim-ncand4``) at the same latency, still open
+   * - 4
+     - A COMMIT is pending and ``rst_pix_n`` is pulsed. The fabric toggle
+       kept its value while the pixel side's record was reset, so the
+       cancelled settings were applied or the next COMMIT was lost. A
+       fabric reset alone did the same from the other side.
+     - high
+     - A four-phase handshake on levels. Each side's flops are reset by both
+       domains' resets, the other one through a synchronizer. The hold
+       register is frozen while a request is outstanding, a second COMMIT is
+       refused, and a cancelled request sets CANCELLED.
+     - bench runs ``pixreset`` and ``fabreset``, still open
+   * - 5
+     - ``rst_fab_n`` rises and the master starts a write at once. A two-flop
+       reset synchronizer kept the slave in reset through the data phase, so
+       the write ended with OKAY and was lost.
+     - high
+     - ``rst_fab_n`` is released synchronously to ``clk_fab`` by the system,
+       and the AHB front end uses it directly with recovery and removal
+       timed.
+     - bench run ``fabreset`` and the recovery and removal checks at
+       sign-off, still open
+   * - 6
+     - A dropped beat carrying end-of-line left the line count one behind for
+       the rest of the frame. A pixel reset in mid-refill restarted the word
+       count, so later refill words went to the wrong columns with no error.
+     - medium
+     - Flags are taken from every ``mv`` beat and a line ends at its
+       end-of-line flag. Each refill stream counts words and lines and checks
+       them at its start of frame. After a reset or a framing error, pixels
+       pass through and refill words are discarded until the next start of
+       frame.
+     - bench runs ``framing`` and ``pixreset``, still open
+   * - 7
+     - A 50 um channel between two banks has about 238 east-west tracks on
+       Metal3 and Metal5. With the lane selection at the banks it had to
+       carry 350 wires, and 365 in the middle of a row of three. Wires
+       cannot join a channel from above, because Metal5 over a macro cannot
+       change row.
+     - high
+     - A channel serves one bank on each side and carries only the
+       registered read words, the refill word, addresses and strobes (212
+       wires in 65 um). Lane selection is done in the open band. South-leg
+       channels open into north-south gaps.
+     - first global route, with its overflow and congestion map in the run
+       record, still open
+   * - 8
+     - At the low cell estimate, 63% asked for ``H`` of about 1.96 mm while
+       the planned stack of pairs alone was about 2.01 mm tall. A die of 4.5
+       to 5.5 mm2 with 1.3 to 1.8 mm2 of cells gave about 51%.
+     - high
+     - The outline is the larger of the one that 63% gives for the final
+       revision and the one that the SRAM arrangement needs, both computed
+       from the netlist, within 7 mm2. A shortfall against 63% is reported
+       with its cause.
+     - utilization in the floorplan and scan check on the placed design,
+       base and final, still open until the full RTL is placed
+   * - 9
+     - A refusal decided from ``ahb_wdata`` in the data phase had
+       10.0 − 0.3 − 5.0 − 5.0 = −0.3 ns before any logic.
+     - medium
+     - COMMIT has an address of its own, and the refusal is decided in the
+       address phase from the address, BUSY and the synchronized
+       PIX_IN_RESET.
+     - bench run ``registers`` (ERROR in two cycles) and the timing of
+       ``ahb_resp`` at sign-off, still open
+   * - 10
+     - A refill stream starts one frame early or late and stays out of step
+       with the pixel stream. Every frame is then processed against lines of
+       the wrong frame, and no error is shown.
+     - high
+     - Each stream is matched, ahead or behind relative to the pixel
+       stream's frame (:doc:`interface`, section Frame alignment), and a
+       line is resident only while both streams are matched.
+     - bench run ``align``, still open
+   * - 11
+     - Frames follow without blanking and a COMMIT is taken at the boundary.
+       The new phase and weights reach the last pixels of the previous
+       frame, which are still in the pipeline.
+     - medium
+     - Every stage takes a frame's settings when that frame's start-of-frame
+       pixel reaches it, so each pixel uses the settings of its own frame.
+     - bench run ``settings``, still open
+   * - 12
+     - A fabric reset arrives while the pixel side copies the snapshot. The
+       hold register is cleared during the copy, and the frame starts with a
+       mix of old and reset values.
+     - high
+     - The hold register has no reset and changes only at an accepted
+       COMMIT. The counter-return register is built the same way.
+     - bench run ``fabreset``, still open
+   * - 13
+     - One PIX_RESET bit both reported a past pixel reset and refused
+       COMMIT. As a sticky bit it refused every COMMIT after a reset until
+       software cleared it, and as a live bit it missed a reset that was
+       already over.
+     - medium
+     - A COMMIT is refused from the live PIX_IN_RESET, and a separate sticky
+       PIX_RESET reports the reset. The snapshot returns to its reset values
+       at a pixel reset.
+     - bench runs ``pixreset`` and ``registers``, still open
+   * - 14
+     - HEIGHT is set below 1,080. Line reads were clamped to line 1,079, past
+       the frame's last line, and residency was counted against 1,080, so
+       the last lines read stale data or never became resident.
+     - medium
+     - Line reads are clamped to HEIGHT − 1, and residency is counted against
+       HEIGHT.
+     - bench run ``edges``, still open
+   * - 15
+     - A short line was legal. When the next line followed at once, the last
+       block's fetch slots collided with the first fetches of the next line.
+     - high
+     - Every line other than exactly 1,024 pixels is a framing error, and its
+       incomplete block passes through.
+     - bench run ``framing``, still open
