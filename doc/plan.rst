@@ -181,8 +181,7 @@ Bank mapping
 
 A frame's ten banks hold ten line slots (slot = line mod 10), which are the
 window of four lines above and below the current line and the line being
-refilled.
-Global word ``g = 256 × slot + word`` lies in bank ``g mod 10`` at address
+refilled. Global word ``g = 256 × slot + word`` lies in bank ``g mod 10`` at address
 ``g div 10``. The largest ``g`` is 2,559, so the addresses run from 0 to 255
 and fill the macro exactly. Any four consecutive words of a line lie in four
 different banks, so a run is read from each frame in one cycle. A refill write
@@ -349,10 +348,11 @@ unit.
      - 615.12 um
    * - width, ``2m + 784.48 + 96.3 + 2 × (784.48 + 169.7)``
      - ``W`` ≥ 2,849.7 um
-   * - west column of six pairs, the fifth pair's channel clear of the south
-       leg, ``2m + 615.12 + 302.56 + 4 × 312.56 − 151.28``
+   * - west column of six pairs, the channel of the fifth (151.28 um above
+       its base) clear of the south leg,
+       ``2m + 615.12 + 302.56 + 4 × 312.56 − 151.28``
      - ``H`` ≥ 2,077.1 um
-   * - outline, rounded to whole rows
+   * - outline as the floorplan step finds it, in 5 um steps and whole rows
      - 2,915.5 × 2,082.8 um
    * - die area
      - 4.55 mm2
@@ -408,9 +408,9 @@ east edge below the notch.
 
 The farthest bank register is about 2.5 mm from the inner corner. A buffered
 route of that length takes about 1.5 ns at the slow corner (estimate), so the
-cycle from the bank register to the run buffer needs about 3.3 ns with the
-clock-to-output delay, the lane selection, the run-buffer load and the setup
-time. The pixel latency is fixed, so this wire cannot be given a second cycle.
+cycle from the bank register to the run buffer needs about 3.3 ns of the
+6.25 ns available, with the clock-to-output delay, the lane selection, the
+run-buffer load and the setup time (estimate). The pixel latency is fixed, so this wire cannot be given a second cycle.
 
 .. list-table:: Pin sides
    :header-rows: 1
