@@ -190,6 +190,12 @@ pixel of a frame and the first pixel of the next must be at least 1,300
 cycles. With shorter blanking the first lines of the frame pass through and
 count in UNDERRUN.
 
+After a pixel reset, and at start-up, the reader should begin each stream
+with the start-of-frame word of the frame that the pixel stream will start
+next. The block then fills that frame's lines 0 to 5 before the pixel start of
+frame. ``rf_*_ready`` comes from a register and rises one cycle after the
+pixel domain leaves reset.
+
 Hand-off
 --------
 
