@@ -217,22 +217,25 @@ proc ports_like {pattern} {
     }]
 }
 
-proc place_column {names layer x y_start step args} {
+proc place_column {edge names layer x y_start step args} {
     set y $y_start
     foreach name $names {
+        lappend ::pin_order [list $name $edge $layer]
         place_pin -pin_name $name -layer $layer -location [list $x [snap $y 0.42]] {*}$args
         set y [expr {$y + $step}]
     }
 }
 
-proc place_line {names layer y x_start step args} {
+proc place_line {edge names layer y x_start step args} {
     set x $x_start
     foreach name $names {
+        lappend ::pin_order [list $name $edge $layer]
         place_pin -pin_name $name -layer $layer -location [list [snap $x 0.48] $y] {*}$args
         set x [expr {$x + $step}]
     }
 }
 
+set pin_order {}
 set half_width [expr {$width / 2}]
 set half_height [expr {$height / 2}]
 
@@ -242,25 +245,35 @@ set notch_pin_offset [expr {0.65 + $notch_pin_length / 2}]
 
 # notch west edge: clock and reset at the inner corner, then the vector stream
 set notch_west [concat clk_pix rst_pix_n [ports_like mv_*]]
-place_column $notch_west $pin_layer_horizontal [expr {$half_width - $notch_pin_offset}] [expr {$half_height + 10}] 1.68 \
+place_column notch_west $notch_west $pin_layer_horizontal [expr {$half_width - $notch_pin_offset}] [expr {$half_height + 10}] 1.68 \
     -pin_size [list $notch_pin_length 0.2]
 
 # notch south edge: interpolated pixels from the inner corner eastwards
-place_line [ports_like ip_*] $pin_layer_vertical [expr {$half_height - $notch_pin_offset}] [expr {$half_width + 10}] 1.92 \
+place_line notch_south [ports_like ip_*] $pin_layer_vertical [expr {$half_height - $notch_pin_offset}] [expr {$half_width + 10}] 1.92 \
     -pin_size [list 0.2 $notch_pin_length]
 
 # east edge below the notch: output stream
-place_column [ports_like px_*] $pin_layer_horizontal $width [expr {$half_height - 200}] 1.68 -force_to_die_boundary
+place_column east [ports_like px_*] $pin_layer_horizontal $width [expr {$half_height - 200}] 1.68 -force_to_die_boundary
 
-# south edge: each refill stream in the gap west of the banks it fills
+# south edge: the refill streams in the west gap and the first column gap
 set gap_west_x [expr {$core_margin + $bank_width + $macro_halo}]
 set gap_column_x [expr {[dict get $arrangement south_x] + $bank_width + $macro_halo}]
-place_line [ports_like rf_prev_*] $pin_layer_vertical 0 $gap_west_x 0.96 -force_to_die_boundary
-place_line [ports_like rf_next_*] $pin_layer_vertical 0 $gap_column_x 0.96 -force_to_die_boundary
+place_line south [ports_like rf_prev_*] $pin_layer_vertical 0 $gap_west_x 0.96 -force_to_die_boundary
+place_line south [ports_like rf_next_*] $pin_layer_vertical 0 $gap_column_x 0.96 -force_to_die_boundary
 
 # west edge: bus, fabric clock and reset, scan
 set west_pins [concat clk_fab rst_fab_n [ports_like ahb_*] [ports_like scan_*]]
-place_column $west_pins $pin_layer_horizontal 0 [expr {$height * 0.6}] 1.68 -force_to_die_boundary
+place_column west $west_pins $pin_layer_horizontal 0 [expr {$height * 0.6}] 1.68 -force_to_die_boundary
+
+# pin order for the neighbours: name, edge, layer and centre in um
+set pin_file [open $stage_dir/$design.pins w]
+foreach entry $pin_order {
+    lassign $entry name edge layer
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    puts $pin_file [format "%-16s %-12s %-7s %10.3f %10.3f" $name $edge $layer \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+close $pin_file
 
 save_stage
 
