@@ -16,7 +16,7 @@ foreach macro $::env(MACROS) {
 }
 
 # scan twins are put in after the floorplan, and clock gates come only from cg_cell
-set_dont_use {sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use {sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # registers as written
 set_design_rules -same_polarity
