@@ -1,11 +1,9 @@
-# scan clocks
-# Both clock ports carry the one 25 MHz tester clock in shift, so the two clocks are timed together.
-create_clock -name clk_pix -period 40.0 [get_ports clk_pix]
-set_clock_uncertainty -setup 0.2 [get_clocks clk_pix]
-set_clock_uncertainty -hold 0.05 [get_clocks clk_pix]
-create_clock -name clk_fab -period 40.0 [get_ports clk_fab]
-set_clock_uncertainty -setup 0.3 [get_clocks clk_fab]
-set_clock_uncertainty -hold 0.05 [get_clocks clk_fab]
+# scan clock
+# Both clock ports carry the one 25 MHz tester clock in shift, so they are a single clock with two sources. Its
+# setup uncertainty is the larger of the two functional ones.
+create_clock -name scan_clock -period 40.0 [get_ports {clk_pix clk_fab}]
+set_clock_uncertainty -setup 0.3 [get_clocks scan_clock]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clock]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -33,28 +31,11 @@ set_timing_derate -late -net_delay 1.05
 
 source /opt/signoff/sdc.tcl
 
-# chain 15 is the fabric chain
-set pix [at_mean_arrival clk_pix]
-set fab [at_mean_arrival clk_fab]
-set pix_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set pix_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$pix -max 10.0 $pix_scan_in
-set_input_delay {*}$pix -min 0.0 $pix_scan_in
-set_output_delay {*}$pix -max 10.0 $pix_scan_out
-set_output_delay {*}$pix -min 0.0 $pix_scan_out
-set_input_delay {*}$fab -max 10.0 [get_ports {scan_in[15]}]
-set_input_delay {*}$fab -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay {*}$fab -max 10.0 [get_ports {scan_out[15]}]
-set_output_delay {*}$fab -min 0.0 [get_ports {scan_out[15]}]
-
-# pixel ports under the tester
-set_input_delay {*}$pix -max 10.0 [get_ports {rst_pix_n mv_* ip_* rf_*_valid rf_*_sof rf_*_data*}]
-set_input_delay {*}$pix -min 0.0 [get_ports {rst_pix_n mv_* ip_* rf_*_valid rf_*_sof rf_*_data*}]
-set_output_delay {*}$pix -max 10.0 [get_ports {rf_*_ready px_*}]
-set_output_delay {*}$pix -min 0.0 [get_ports {rf_*_ready px_*}]
-
-# fabric ports under the tester
-set_input_delay {*}$fab -max 10.0 [get_ports {rst_fab_n ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_input_delay {*}$fab -min 0.0 [get_ports {rst_fab_n ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
-set_output_delay {*}$fab -max 10.0 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
-set_output_delay {*}$fab -min 0.0 [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+# every port under the tester
+set tester [at_mean_arrival scan_clock]
+set inputs [get_ports {rst_pix_n rst_fab_n mv_* ip_* rf_*_valid rf_*_sof rf_*_data* ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready scan_in*}]
+set outputs [get_ports {rf_*_ready px_* ahb_rdata* ahb_readyout ahb_resp scan_out*}]
+set_input_delay {*}$tester -max 10.0 $inputs
+set_input_delay {*}$tester -min 0.0 $inputs
+set_output_delay {*}$tester -max 10.0 $outputs
+set_output_delay {*}$tester -min 0.0 $outputs

@@ -54,7 +54,7 @@ reason = "the chains are stitched after the first placement, and scan_out is tie
 scheme = "other"
 from = ["rst_pix_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizer in shift, so the pin reaches the registers directly"
+reason = "scan_mode bypasses the reset synchronizer in shift, so the pin reaches the pixel registers directly"
 
 [[crossing]]
 scheme = "reset"
@@ -62,58 +62,69 @@ from = ["rst_pix_n"]
 modes = ["func"]
 reason = "asynchronous pin, released through the pixel-domain reset synchronizer"
 
-# each domain's reset into the other
 [[crossing]]
 scheme = "reset"
-from = ["rst_fab_n"]
+from = ["u_pix_reset.stage_2"]
 modes = ["func"]
-reason = "resets the pixel side of both handshakes through a reset synchronizer on clk_pix"
+reason = "the synchronized pixel reset sets PIX_IN_RESET at once through a reset synchronizer on clk_fab, so that a pixel reset shorter than a fabric cycle is not missed"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_cfg_sync.u_pix_reset_sync.*"]
+scheme = "synchroniser"
+from = ["u_cfg_sync.u_pixel_reset_sync.stage_2"]
 modes = ["func"]
-reason = "the synchronized pixel reset resets the fabric side of both handshakes through a reset synchronizer on clk_fab"
+reason = "the fabric's view of the pixel reset returns to the pixel side, which arms its handshakes only after it"
+
+# fabric reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_fab_n"]
+to = ["u_cfg_sync.u_fabric_reset_sync.stage_1"]
+modes = ["func"]
+reason = "the fabric reset level, which clears the pixel side of both handshakes"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_fab_n"]
+modes = ["func"]
+reason = "released synchronously to clk_fab by the system, so recovery and removal of every fabric register are timed against clk_fab"
 
 # snapshot handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.config_request"]
-reason = "level request of the four-phase snapshot handshake, held until acknowledged"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_sync.config_acknowledge"]
-reason = "level acknowledge of the snapshot handshake"
+from = ["u_cfg_sync.request", "u_cfg_sync.acknowledge"]
+modes = ["func"]
+reason = "level request and acknowledge of the four-phase snapshot handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_sync.config_hold*"]
-reason = "the hold register is frozen while the request is high and taken only after the synchronized request"
+from = ["u_cfg_sync.hold"]
+modes = ["func"]
+reason = "the hold register stands still while the request is high and is taken only at a sof after the synchronized request"
 
 # counter return handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.counter_request"]
-reason = "level request of the counter return handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_sync.counter_acknowledge"]
-reason = "level acknowledge of the counter return handshake"
+from = ["u_cfg_sync.counter_request", "u_cfg_sync.counter_acknowledge"]
+modes = ["func"]
+reason = "level request and acknowledge of the counter return handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_sync.counter_hold*"]
-reason = "the counter copy is held while the request is high and taken only after the synchronized request"
-
-# status
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_sync.pix_in_reset"]
-reason = "PIX_IN_RESET, a level that follows the pixel-domain reset"
+from = ["u_cfg_sync.return_value"]
+modes = ["func"]
+reason = "the returned counters stand still while the acknowledge is high and are taken only after the synchronized acknowledge"
 
 [[allow]]
 what = "unread_input"
 names = ["mv_data[36]", "mv_data[37]", "mv_data[38]", "mv_data[39]"]
 reason = "reserved bits of the vector word, which the specification ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "a transfer is taken on ahb_trans[1] alone, since the slave treats SEQ and NONSEQ alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_wdata[12]", "ahb_wdata[13]", "ahb_wdata[14]", "ahb_wdata[15]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "no register has a field above bit 11, and unused bits ignore writes"
