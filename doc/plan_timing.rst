@@ -5,7 +5,8 @@ bulbul_hr is timed in two modes. In the functional mode (``func``) the pixel
 clock and the fabric clock are asynchronous to each other, and every crossing
 between them passes a two-flop synchronizer or is data that a synchronized
 handshake qualifies. In scan shift (``shift``) one tester clock drives both
-clock ports. Setup is timed at the slow corner (1.08 V, 125 C) and hold at
+clock ports, and it is timed as a single clock (``scan_clock``) with two
+sources. Setup is timed at the slow corner (1.08 V, 125 C) and hold at
 every corner. Each mode has a constraint file of its own, and synthesis, the
 layout flow and sign-off read the same files.
 
@@ -31,10 +32,10 @@ Clocks
      - 10.0
      - 0.30
      - 0.05
-   * - ``clk_pix``, ``clk_fab``
+   * - ``scan_clock`` on both ports
      - shift
      - 40.0
-     - 0.20, 0.30
+     - 0.30
      - 0.05
 
 On-chip variation is covered by derates of 5% early and late on cell and net
@@ -110,9 +111,10 @@ short buffered route to the west edge. Chains 0 to 14 are clocked by
 ``clk_pix`` and chain 15 is the fabric chain, so each scan port is timed on
 its own chain's clock.
 
-In shift mode every port is under the tester, at 25 MHz. A budget of 10.0 ns,
-a quarter of the period, is given to every input and output, which leaves
-about 29.7 ns inside and never binds placement. ``rst_pix_n`` and
+In shift mode every port is under the tester, at 25 MHz, and is timed on
+``scan_clock``. A budget of 10.0 ns, a quarter of the period, is given to every
+input and output, which leaves about 29.7 ns inside and never binds placement.
+The scan clock takes the larger setup uncertainty of the two ports (0.3 ns). ``rst_pix_n`` and
 ``rst_fab_n`` are timed as inputs there, because the reset synchronizers are
 bypassed and the pins reach the registers' recovery and removal checks
 directly.
@@ -163,6 +165,5 @@ beside the pin at the notch corner. The bound of 2.0 ns lets the synchronizer
 move away from the pin but fails an unbuffered route. Its release is timed in
 the synchronizer's own clock domain.
 
-In shift mode the two clocks come from one source and are timed together, with
-no exceptions. The chains do not mix clock domains, and ``scan_en`` deselects
-every functional path between the domains, so no shift path crosses.
+In shift mode both clock trees hang from one tester clock, so no path between
+them is a crossing and the mode has no exceptions besides its case analysis.
