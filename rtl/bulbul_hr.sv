@@ -252,8 +252,8 @@ module bulbul_hr
   logic             load_valid;
   logic [2:0]       load_index;
   logic             load_half;
-  logic [6:0]       load_prev_offset;
-  logic [6:0]       load_next_offset;
+  logic [11:0][3:0] load_prev_positions;
+  logic [11:0][3:0] load_next_positions;
   logic [3:0][63:0] prev_lanes;
   logic [3:0][63:0] next_lanes;
 
@@ -278,8 +278,8 @@ module bulbul_hr
     .load_valid            (load_valid),
     .load_index            (load_index),
     .load_half             (load_half),
-    .load_prev_offset      (load_prev_offset),
-    .load_next_offset      (load_next_offset),
+    .load_prev_positions   (load_prev_positions),
+    .load_next_positions   (load_next_positions),
     .prev_lanes            (prev_lanes),
     .next_lanes            (next_lanes)
   );
@@ -301,8 +301,8 @@ module bulbul_hr
     .load_valid       (load_valid),
     .load_index       (load_index),
     .load_half        (load_half),
-    .load_prev_offset (load_prev_offset),
-    .load_next_offset (load_next_offset),
+    .load_prev_positions (load_prev_positions),
+    .load_next_positions (load_next_positions),
     .prev_lanes       (prev_lanes),
     .next_lanes       (next_lanes),
     .pixel_valid      (delayed_valid),

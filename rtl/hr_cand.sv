@@ -165,14 +165,17 @@ module hr_cand
 
   // line of the beat in the port register
   logic [10:0] line_number;
+  logic [11:0] line_rows_wanted;
   logic [3:0]  line_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_number <= '0;
+      line_rows_wanted <= '0;
       line_slot <= '0;
     end else if (beat && column == 11'd0) begin
       line_number <= frame_start ? 11'd0 : lines_complete;
+      line_rows_wanted <= frame_start ? 12'd5 : {1'b0, lines_complete} + 12'd5;
       line_slot <= frame_start ? 4'd0 : slot_complete;
     end
   end
@@ -202,8 +205,8 @@ module hr_cand
 
   // line decisions at the first beat, once the refill has seen the frame start
   logic        line_start;
-  logic [11:0] rows_wanted;
-  logic [11:0] rows_needed;
+  logic        prev_resident;
+  logic        next_resident;
   logic        resident_decision;
   logic        line_resident;
   logic        resident_now;
@@ -213,11 +216,13 @@ module hr_cand
   logic [2:0]  rows_below_decision;
 
   assign line_start = beat_stage_2 & (pixel_column[2] == 11'd0);
-  assign rows_wanted = {1'b0, line_number} + 12'd5;
-  assign rows_needed = (rows_wanted < {1'b0, pixel_config.height}) ? rows_wanted : {1'b0, pixel_config.height};
-  assign resident_decision = prev_matched & next_matched
-                           & ({1'b0, prev_lines_written} >= rows_needed)
-                           & ({1'b0, next_lines_written} >= rows_needed);
+
+  // lines 0 to min(H - 1, l + 4) are written
+  assign prev_resident = (prev_lines_written >= pixel_config.height)
+                       | ({1'b0, prev_lines_written} >= line_rows_wanted);
+  assign next_resident = (next_lines_written >= pixel_config.height)
+                       | ({1'b0, next_lines_written} >= line_rows_wanted);
+  assign resident_decision = prev_matched & next_matched & prev_resident & next_resident;
   assign resident_now = line_start ? resident_decision : line_resident;
   assign underrun_seen = line_start & pixel_framed[2] & ~resident_decision;
 
@@ -495,20 +500,36 @@ module hr_cand
     end
   end
 
-  // counters
+  // counters, one cycle after their events
+  logic framing_seen;
+  logic dropped_seen;
+  logic underrun_counted;
+  logic prev_error_seen;
+  logic next_error_seen;
+
   function automatic logic [15:0] count_up(logic [15:0] count, logic seen);
     return (seen && count != 16'hFFFF) ? count + 16'd1 : count;
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      framing_seen <= 1'b0;
+      dropped_seen <= 1'b0;
+      underrun_counted <= 1'b0;
+      prev_error_seen <= 1'b0;
+      next_error_seen <= 1'b0;
       counters <= '0;
     end else begin
-      counters.framing <= count_up(counters.framing, line_error | restart_error);
-      counters.dropped <= count_up(counters.dropped, dropped);
-      counters.underrun <= count_up(counters.underrun, underrun_seen);
-      counters.rf_prev_errors <= count_up(counters.rf_prev_errors, prev_framing_error);
-      counters.rf_next_errors <= count_up(counters.rf_next_errors, next_framing_error);
+      framing_seen <= line_error | restart_error;
+      dropped_seen <= dropped;
+      underrun_counted <= underrun_seen;
+      prev_error_seen <= prev_framing_error;
+      next_error_seen <= next_framing_error;
+      counters.framing <= count_up(counters.framing, framing_seen);
+      counters.dropped <= count_up(counters.dropped, dropped_seen);
+      counters.underrun <= count_up(counters.underrun, underrun_counted);
+      counters.rf_prev_errors <= count_up(counters.rf_prev_errors, prev_error_seen);
+      counters.rf_next_errors <= count_up(counters.rf_next_errors, next_error_seen);
     end
   end
 

@@ -24,8 +24,8 @@ module hr_fetch
   output logic                   load_valid,
   output logic [2:0]             load_index,
   output logic                   load_half,
-  output logic [6:0]             load_prev_offset,
-  output logic [6:0]             load_next_offset,
+  output logic [11:0][3:0]       load_prev_positions,
+  output logic [11:0][3:0]       load_next_positions,
   output logic [3:0][63:0]       prev_lanes,
   output logic [3:0][63:0]       next_lanes
 );
@@ -35,10 +35,13 @@ module hr_fetch
   localparam int LANES = 4;
   localparam int LAST_FIRST_WORD = WORDS_PER_LINE - LANES;
 
-  // phase scaling
-  logic signed [8:0]  phase_value;
-  logic signed [18:0] product_x;
-  logic signed [14:0] product_y;
+  // phase scaling, as two partial products
+  logic signed [4:0]  phase_low;
+  logic signed [4:0]  phase_high;
+  logic signed [14:0] product_x_low;
+  logic signed [14:0] product_x_high;
+  logic signed [10:0] product_y_low;
+  logic signed [10:0] product_y_high;
   vector_t            scaled_vector;
   logic               scaled_valid;
   logic [2:0]         scaled_index;
@@ -50,7 +53,8 @@ module hr_fetch
   logic [2:0]         scaled_above;
   logic [2:0]         scaled_below;
 
-  assign phase_value = {1'b0, candidate_phase};
+  assign phase_low = {1'b0, candidate_phase[3:0]};
+  assign phase_high = {1'b0, candidate_phase[7:4]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,8 +66,10 @@ module hr_fetch
 
   // the first word 2b of the block is kept as tens and units for the bank mapping
   always_ff @(posedge clk) begin
-    product_x <= phase_value * candidate_vector.vx;
-    product_y <= phase_value * candidate_vector.vy;
+    product_x_low <= phase_low * candidate_vector.vx;
+    product_x_high <= phase_high * candidate_vector.vx;
+    product_y_low <= phase_low * candidate_vector.vy;
+    product_y_high <= phase_high * candidate_vector.vy;
     scaled_vector <= candidate_vector;
     scaled_index <= candidate_index;
     scaled_half <= candidate_half;
@@ -100,6 +106,8 @@ module hr_fetch
 
   logic signed [19:0] wide_x;
   logic signed [15:0] wide_y;
+  logic signed [19:0] product_x;
+  logic signed [15:0] product_y;
   logic signed [19:0] prev_scaled_x;
   logic signed [19:0] next_scaled_x;
   logic signed [15:0] prev_scaled_y;
@@ -107,10 +115,12 @@ module hr_fetch
 
   assign wide_x = 20'(scaled_vector.vx);
   assign wide_y = 16'(scaled_vector.vy);
-  assign prev_scaled_x = -20'(product_x);
-  assign next_scaled_x = (wide_x <<< 8) - 20'(product_x);
-  assign prev_scaled_y = -16'(product_y);
-  assign next_scaled_y = (wide_y <<< 8) - 16'(product_y);
+  assign product_x = (20'(product_x_high) <<< 4) + 20'(product_x_low);
+  assign product_y = (16'(product_y_high) <<< 4) + 16'(product_y_low);
+  assign prev_scaled_x = -product_x;
+  assign next_scaled_x = (wide_x <<< 8) - product_x;
+  assign prev_scaled_y = -product_y;
+  assign next_scaled_y = (wide_y <<< 8) - product_y;
 
   logic [FRAMES-1:0][6:0] shift_x;
   logic [FRAMES-1:0][3:0] shift_y;
@@ -353,7 +363,25 @@ module hr_fetch
 
   // lane selection, lane t carries word first + t
   logic [FRAMES-1:0][LANES-1:0][BANKS-1:0] lane_select;
-  logic [FRAMES-1:0][6:0]                  lane_offset;
+  logic [FRAMES-1:0][11:0][3:0]            lane_positions;
+
+  // run pixel e of the block sits at offset + e of the 16 pixels read, clamped
+  // to them, so that the alignment needs no adder
+  function automatic logic [11:0][3:0] run_positions(logic [6:0] offset);
+    logic signed [7:0] position;
+    logic [11:0][3:0] positions;
+    for (int pixel = 0; pixel < 12; pixel++) begin
+      position = 8'(signed'(offset)) + 8'(pixel);
+      if (position < 8'sd0) begin
+        positions[pixel] = 4'd0;
+      end else if (position > 8'sd15) begin
+        positions[pixel] = 4'd15;
+      end else begin
+        positions[pixel] = position[3:0];
+      end
+    end
+    return positions;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -372,13 +400,15 @@ module hr_fetch
   end
 
   always_ff @(posedge clk) begin
-    lane_offset <= pending_offset;
+    for (int frame = 0; frame < FRAMES; frame++) begin
+      lane_positions[frame] <= run_positions(pending_offset[frame]);
+    end
     load_index <= pending_index;
     load_half <= pending_half;
   end
 
-  assign load_prev_offset = lane_offset[0];
-  assign load_next_offset = lane_offset[1];
+  assign load_prev_positions = lane_positions[0];
+  assign load_next_positions = lane_positions[1];
 
   always_comb begin
     prev_lanes = '0;

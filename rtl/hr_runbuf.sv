@@ -8,8 +8,8 @@ module hr_runbuf
   input  logic                     load_valid,
   input  logic [2:0]               load_index,
   input  logic                     load_half,
-  input  logic [6:0]               load_prev_offset,
-  input  logic [6:0]               load_next_offset,
+  input  logic [11:0][3:0]         load_prev_positions,
+  input  logic [11:0][3:0]         load_next_positions,
   input  logic [3:0][63:0]         prev_lanes,
   input  logic [3:0][63:0]         next_lanes,
 
@@ -37,8 +37,8 @@ module hr_runbuf
   localparam int TAPS = 5;
 
   typedef struct packed {
-    logic [6:0]       next_offset;
-    logic [6:0]       prev_offset;
+    logic [11:0][3:0] next_positions;
+    logic [11:0][3:0] prev_positions;
     logic [3:0][63:0] next_words;
     logic [3:0][63:0] prev_words;
   } run_t;
@@ -50,8 +50,8 @@ module hr_runbuf
   run_t runs [HALVES][N_CAND];
 
   assign incoming = '{
-    next_offset: load_next_offset,
-    prev_offset: load_prev_offset,
+    next_positions: load_next_positions,
+    prev_positions: load_prev_positions,
     next_words: next_lanes,
     prev_words: prev_lanes
   };
@@ -79,11 +79,9 @@ module hr_runbuf
     end
   end
 
-  // five taps from pixel offset + column, clamped to the 16 pixels read
-  function automatic taps_t run_taps(logic [3:0][63:0] words, logic [6:0] offset, logic [2:0] column);
+  // five taps from run pixels column .. column + 4
+  function automatic taps_t run_taps(logic [3:0][63:0] words, logic [11:0][3:0] positions, logic [2:0] column);
     pixel_t [RUN_PIXELS-1:0] samples;
-    logic signed [7:0] first;
-    logic signed [7:0] position;
     taps_t taps;
 
     // luma, and the chroma of the output column's type from the pixel's own pair
@@ -96,15 +94,8 @@ module hr_runbuf
       end
     end
 
-    first = 8'(signed'(offset)) + 8'(column);
     for (int tap = 0; tap < TAPS; tap++) begin
-      position = first + 8'(tap);
-      if (position < 8'sd0) begin
-        position = 8'sd0;
-      end else if (position > 8'(RUN_PIXELS - 1)) begin
-        position = 8'(RUN_PIXELS - 1);
-      end
-      taps[tap] = samples[position[3:0]];
+      taps[tap] = samples[positions[4'(column) + 4'(tap)]];
     end
     return taps;
   endfunction
@@ -117,8 +108,8 @@ module hr_runbuf
     run_t current;
 
     assign current = pixel_half ? runs[1][index] : runs[0][index];
-    assign prev_taps[index] = run_taps(current.prev_words, current.prev_offset, pixel_column);
-    assign next_taps[index] = run_taps(current.next_words, current.next_offset, pixel_column);
+    assign prev_taps[index] = run_taps(current.prev_words, current.prev_positions, pixel_column);
+    assign next_taps[index] = run_taps(current.next_words, current.next_positions, pixel_column);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
