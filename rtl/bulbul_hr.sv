@@ -211,6 +211,7 @@ module bulbul_hr
   pixel_t      delayed_ip;
   logic [2:0]  delayed_column;
   logic        delayed_half;
+  config_t     aligned_config;
 
   hr_cand u_cand (
     .clk                   (clk_pix),
@@ -246,6 +247,7 @@ module bulbul_hr
     .delayed_ip            (delayed_ip),
     .delayed_column        (delayed_column),
     .delayed_half          (delayed_half),
+    .aligned_config        (aligned_config),
     .counters              (counters_pix)
   );
 
@@ -345,7 +347,7 @@ module bulbul_hr
     .ip            (aligned_ip),
     .prev          (aligned_prev),
     .next          (aligned_next),
-    .frame_config  (pixel_config),
+    .frame_config  (aligned_config),
     .match_valid   (match_valid),
     .match_process (match_process),
     .match_sof     (match_sof),

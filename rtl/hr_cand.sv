@@ -39,6 +39,7 @@ module hr_cand
   output pixel_t      delayed_ip,
   output logic [2:0]  delayed_column,
   output logic        delayed_half,
+  output config_t     aligned_config,
 
   output counters_t   counters
 );
@@ -302,6 +303,23 @@ module hr_cand
     pixel_data <= {pixel_data[LAST_STAGE-1:2], beat_ip};
   end
 
+  // settings of the pixel's own frame
+  // The snapshot changes in the cycle after a sof beat is registered, so stage 3 is the first to see
+  // the new frame's values. Carrying them with the pixel keeps a later COMMIT, taken at a sof that
+  // follows a framing error within a few cycles, away from the earlier frame's last pixels.
+  logic [CAPTURE_STAGE:3][7:0] pixel_phase;
+  logic [LAST_STAGE+1:3][11:0] pixel_weights;
+
+  always_ff @(posedge clk) begin
+    pixel_phase <= {pixel_phase[CAPTURE_STAGE-1:3], pixel_config.phase};
+    pixel_weights <= {pixel_weights[LAST_STAGE:3], pixel_config.bonus, pixel_config.shift, pixel_config.base};
+  end
+
+  always_comb begin
+    aligned_config = '0;
+    {aligned_config.bonus, aligned_config.shift, aligned_config.base} = pixel_weights[LAST_STAGE+1];
+  end
+
   assign delayed_valid = pixel_present[LAST_STAGE];
   assign delayed_process = pixel_framed[LAST_STAGE] & pixel_active[LAST_STAGE] & pixel_occ[LAST_STAGE];
   assign delayed_sof = pixel_sof_flag[LAST_STAGE];
@@ -454,7 +472,7 @@ module hr_cand
     end
     if (capture) begin
       candidate_block <= pixel_column[CAPTURE_STAGE][9:3];
-      candidate_phase <= pixel_config.phase;
+      candidate_phase <= pixel_phase[CAPTURE_STAGE];
       candidate_slot <= fetch_slot;
       candidate_lines_above <= fetch_rows_above;
       candidate_lines_below <= fetch_rows_below;
