@@ -12,6 +12,7 @@ RTL_FILES ?= rtl/hr_pkg.sv $(filter-out rtl/hr_pkg.sv,$(sort $(wildcard rtl/*.sv
 SYNTH_SDC ?= constraints/$(DESIGN)_func.sdc
 FLOW_SDC ?= $(SYNTH_SDC)
 OPENROAD ?= openroad
+MAGICK ?= magick
 
 export DESIGN BUILD_DIR MACROS RTL_FILES SYNTH_SDC FLOW_SDC SYNTH_THREADS PNR_THREADS
 
@@ -78,6 +79,7 @@ runs/images/place.png: $(PLACE_DIR)/$(DESIGN).odb flow/image.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACE_DIR)/$(DESIGN).def IMAGE_FILE=$@ \
 		$(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(PLACE_DIR)/image.log
+	$(MAGICK) $@ -colors 32 $@
 
 clean:
 	rm -rf $(BUILD_DIR)

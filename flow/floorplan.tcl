@@ -12,18 +12,28 @@ set tech [ord::get_db_tech]
 proc um {value} { expr {round($value * $::dbu)} }
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
 
-# cell and macro areas of the netlist
+# cell and macro areas of the netlist, each flop counted as its scan twin
+proc master_area {master} {
+    expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}
+}
+
 set cell_area 0.0
+set scan_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set area [master_area $master]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
+        continue
     }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^sg13g2_(dfrbpq?_\d)$} [$master getName] -> kind]} {
+        set area [master_area [[ord::get_db] findMaster sg13g2_s$kind]]
+    }
+    set scan_area [expr {$scan_area + $area}]
 }
+set placed_area [expr {$scan_area * $placement_growth}]
 
 set bank_width [expr {[[[ord::get_db] findMaster $line_bank] getWidth] / double($dbu)}]
 set bank_height [expr {[[[ord::get_db] findMaster $line_bank] getHeight] / double($dbu)}]
@@ -41,8 +51,8 @@ proc l_core_area {height} {
     expr {($width - 2 * $margin) * ($height - 2 * $margin) - $width * $height / 4.0}
 }
 
-# outline from utilization: the final revision's cells at 63% of the L core less the srams
-set needed [expr {$cell_area * $final_growth / $utilization + $macro_area}]
+# outline from utilization: the final revision's placed cells at 63% of the L core less the srams
+set needed [expr {$placed_area * $final_growth / $utilization + $macro_area}]
 set height_utilization 500.0
 while {[l_core_area $height_utilization] < $needed} {
     set height_utilization [expr {$height_utilization + 1.0}]
@@ -141,12 +151,13 @@ set width [snap [expr {$aspect_ratio * $height}] [expr {2 * $site_width}]]
 set arrangement [arrange $height]
 set l_area [expr {0.75 * $width * $height}]
 
-puts [format "outline: cells %.0f um2, srams %.0f um2" $cell_area $macro_area]
+puts [format "outline: cells %.0f um2 synthesized, %.0f um2 with scan flops, %.0f um2 placed (estimate), srams %.0f um2" \
+    $cell_area $scan_area $placed_area $macro_area]
 puts [format "outline: utilization gives H %.1f um, sram arrangement gives H %.1f um" $height_utilization $height_arrangement]
 puts [format "outline: die %.2f x %.2f um, L area %.3f mm2, notch %.2f x %.2f um" $width $height [expr {$l_area / 1e6}] [expr {$width / 2}] [expr {$height / 2}]]
-puts [format "outline: base utilization %.1f%%, final %.1f%%" \
-    [expr {100 * $cell_area / ([l_core_area $height] - $macro_area)}] \
-    [expr {100 * $cell_area * $final_growth / ([l_core_area $height] - $macro_area)}]]
+puts [format "outline: placed utilization %.1f%% base, %.1f%% final (estimate)" \
+    [expr {100 * $placed_area / ([l_core_area $height] - $macro_area)}] \
+    [expr {100 * $placed_area * $final_growth / ([l_core_area $height] - $macro_area)}]]
 puts [format "outline: south leg %d rows, gaps %.1f um west and %.1f um between columns" \
     [dict get $arrangement rows] [dict get $arrangement gap_west] [dict get $arrangement gap_column]]
 if {$l_area > $outline_limit_um2} { error "the L area exceeds 7 mm2" }
@@ -211,6 +222,7 @@ foreach inst [concat $banks [get_vector_rows]] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
 
 # pins
+suppress_message PPL 70
 proc ports_like {pattern} {
     lsort -dictionary [lmap term [$::block getBTerms] {
         if {[string match $pattern [$term getName]]} { $term getName } else { continue }

@@ -18,4 +18,4 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -width 800 {*}$options $::env(IMAGE_FILE)
+save_image -width 1000 {*}$options $::env(IMAGE_FILE)

@@ -39,6 +39,7 @@ proc save_stage {} {
 set aspect_ratio 1.4
 set utilization 0.63
 set final_growth 1.08
+set placement_growth 1.08
 set outline_limit_um2 7.0e6
 set core_margin 30.24
 set site_width 0.48
