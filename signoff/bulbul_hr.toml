@@ -5,6 +5,11 @@ design = "design.json"
 synth = "build/bulbul_hr/synth/bulbul_hr.v"
 def = "build/bulbul_hr/place/bulbul_hr.def"
 
+# The layout is written with the kit's own LEFs, whose via rules and TopMetal1 pitch differ from the copy that
+# sign-off takes by default, and a DEF only reads back against the LEFs that wrote it.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bulbul_hr_func.sdc"]
