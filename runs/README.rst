@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Timing is at the slow corner
+(1.08 V, 125 C) with the functional constraints, 5% derates and ideal clocks,
+since the clock tree is not built yet. Hold before the tree is shown for
+completeness and is not judged. Area is the placed standard-cell area. The
+records below the table explain the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 10 12 10 8 10
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS clk_pix / clk_fab (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - trial, outline from synthesis
+     - first full top
+     - place
+     - -0.717 / 1.804
+     - -2.44
+     - -0.691
+     - not run
+     - not run
+     - 1.554
+   * - trial, outline from scan netlist
+     - first full top
+     - place
+     - -1.379 / 1.722
+     - -48.62
+     - -0.691
+     - not run
+     - not run
+     - 1.557
+   * - first committed top
+     - 59095fe
+     - place
+     - -2.791 / 1.168
+     - -1841.57
+     - not kept
+     - not run
+     - not run
+     - not kept
+   * - phase and weights with the pixels
+     - 148a59f
+     - place
+     - -0.047 / 1.165
+     - -0.05
+     - -0.690
+     - not run
+     - not run
+     - 1.692
+
+Overflow and DRC wait for global and detailed routing. Records:
+
+- :doc:`outline_from_scan_netlist`
+- :doc:`pdn_metal5_core_straps`
+- :doc:`place_first_rtl`
+
+The picture ``images/place.png`` is made by ``make image`` from the placed
+DEF.
