@@ -1,0 +1,68 @@
+# scan shift on the placed netlist and four-state reset simulation of the RTL
+
+SIM := poppy
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_CELL_LIB := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHECK_SRAM_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(MACROS),$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v)
+
+.PHONY: scan-shift xcheck
+
+# scan shift
+SCAN_SHIFT_STAGE ?= place
+SCAN_SHIFT_SEED ?= 1
+SCAN_NETLIST_EDIT ?=
+SCAN_SHIFT_DIR ?= $(BUILD_DIR)/scan_shift
+SCAN_SHIFT_RUN := $(SCAN_SHIFT_DIR)/$(if $(SCAN_NETLIST_EDIT),$(basename $(notdir $(SCAN_NETLIST_EDIT))),$(SCAN_SHIFT_STAGE))
+
+$(SCAN_SHIFT_DIR)/cells.v: $(CHECK_CELL_LIB) tools/checks.mk
+	mkdir -p $(@D)
+	$(SYNTH) models --lib $(CHECK_CELL_LIB) -o $@ > $(@D)/models.log 2>&1
+
+$(SCAN_SHIFT_DIR)/$(SCAN_SHIFT_STAGE)/$(DESIGN).v: $(BUILD_DIR)/$(SCAN_SHIFT_STAGE)/$(DESIGN).odb flow/netlist.tcl
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) NETLIST_STAGE=$(SCAN_SHIFT_STAGE) $(pnr_command) flow/netlist.tcl > $(@D)/netlist.log 2>&1
+
+$(SCAN_SHIFT_DIR)/$(SCAN_SHIFT_STAGE)/chains.txt: $(BUILD_DIR)/$(SCAN_SHIFT_STAGE)/$(DESIGN).odb scripts/scan_chains.tcl
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) NETLIST_STAGE=$(SCAN_SHIFT_STAGE) $(pnr_command) scripts/scan_chains.tcl > $(@D)/chains.log 2>&1 \
+		|| { tail -n 1 $(@D)/chains.log; exit 1; }
+	grep '^scan chains:' $(@D)/chains.log
+
+ifneq ($(SCAN_NETLIST_EDIT),)
+$(SCAN_SHIFT_RUN)/$(DESIGN).v: $(SCAN_SHIFT_DIR)/$(SCAN_SHIFT_STAGE)/$(DESIGN).v $(SCAN_NETLIST_EDIT)
+	mkdir -p $(@D)
+	tclsh $(SCAN_NETLIST_EDIT) $< $@
+endif
+
+$(SCAN_SHIFT_RUN)/obj/scan_shift: $(SCAN_SHIFT_RUN)/$(DESIGN).v $(SCAN_SHIFT_DIR)/cells.v tests/scan_shift_tb.sv \
+		tests/sg13g2_slgcp_1.sv tools/checks.mk
+	rm -rf $(@D)
+	$(SIM) verilate --binary --timing -DFUNCTIONAL --top-module scan_shift_tb \
+		--x-initial unique --x-assign unique --build-jobs $(PNR_THREADS) -Mdir $(@D) -o scan_shift \
+		tests/scan_shift_tb.sv tests/sg13g2_slgcp_1.sv $(SCAN_SHIFT_DIR)/cells.v $(CHECK_SRAM_MODELS) $< \
+		> $(SCAN_SHIFT_RUN)/build.log 2>&1 || { tail -n 20 $(SCAN_SHIFT_RUN)/build.log; exit 1; }
+
+scan-shift: $(SCAN_SHIFT_RUN)/obj/scan_shift $(SCAN_SHIFT_DIR)/$(SCAN_SHIFT_STAGE)/chains.txt
+	$< +chains=$(SCAN_SHIFT_DIR)/$(SCAN_SHIFT_STAGE)/chains.txt \
+		+verilator+rand+reset+2 +verilator+seed+$(SCAN_SHIFT_SEED) 2>&1 | tee $(SCAN_SHIFT_RUN)/scan_shift.log
+
+# four-state reset simulation
+XCHECK_SEED ?= 1
+XCHECK_PATCH ?=
+XCHECK_ROOT ?= $(BUILD_DIR)/xcheck
+XCHECK_DIR := $(XCHECK_ROOT)/$(if $(XCHECK_PATCH),$(basename $(notdir $(XCHECK_PATCH))),rtl)
+XCHECK_PATCHED := $(if $(XCHECK_PATCH),$(shell sed -n 's|^+++ b/||p' $(XCHECK_PATCH)))
+XCHECK_RTL := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(XCHECK_PATCHED)),$(XCHECK_DIR)/$(notdir $(file)),$(file)))
+
+ifneq ($(XCHECK_PATCH),)
+$(XCHECK_DIR)/$(notdir $(XCHECK_PATCHED)): $(XCHECK_PATCHED) $(XCHECK_PATCH)
+	mkdir -p $(@D)
+	patch -s -o - $(XCHECK_PATCHED) $(XCHECK_PATCH) > $@
+endif
+
+xcheck: $(XCHECK_RTL) tests/reset_xcheck_tb.sv tests/sg13g2_slgcp_1.sv
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_RTL) tests/sg13g2_slgcp_1.sv $(CHECK_SRAM_MODELS) tests/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(SIM) sim -f $(XCHECK_DIR)/files.f -D FUNCTIONAL --timescale 1ns/1ps --top reset_xcheck_tb --seed $(XCHECK_SEED) \
+		2>&1 | tee $(XCHECK_DIR)/xcheck.log
