@@ -83,3 +83,6 @@ runs/images/place.png: $(PLACE_DIR)/$(DESIGN).odb flow/image.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include tools/equiv.mk
+include tools/checks.mk
