@@ -7,7 +7,8 @@ specification is binding for everything seen at the ports and in the
 registers. The plan gives the design behind it, with its floorplan, power grid
 and clocking and the timing budgets. The review table keeps the faults found
 in the plan and the runs that cover them, and the integration notes give what
-the chip needs to place and connect the block.
+the chip needs to place and connect the block. The verification page lists
+the project's own checks beside the sign-off command.
 
 .. toctree::
    :maxdepth: 1
@@ -16,3 +17,4 @@ the chip needs to place and connect the block.
    plan
    design_review
    integration
+   verification
