@@ -86,3 +86,27 @@ clean:
 
 include tools/equiv.mk
 include tools/checks.mk
+
+# checks that CI runs on every landing
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
+SIGNOFF_JOBS ?= 8
+CI_CHECKS ?= lock,design,bench
+CI_LAYOUT ?= place
+
+.PHONY: ci ci-function ci-layout ci-early floorplan-check
+
+ci: ci-function $(CI_LAYOUT) equiv ci-layout floorplan-check ci-early xcheck scan-shift
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/function
+
+ci-layout: $(BUILD_DIR)/$(CI_LAYOUT)/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=$(CI_LAYOUT) -j $(SIGNOFF_JOBS) --only macros,placement,grid \
+		--out $(SIGNOFF_OUT)/layout
+
+ci-early: $(PLACE_DIR)/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/$(DESIGN).def --out $(SIGNOFF_OUT)/early
+
+floorplan-check: $(PLACE_DIR)/$(DESIGN).odb
+	FLOORPLAN_DEF=$(PLACE_DIR)/$(DESIGN).def $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
