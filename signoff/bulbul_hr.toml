@@ -1,9 +1,13 @@
 include = "signoff/bulbul_hr.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/bulbul_hr"
+layout = "place"
+
 [files]
-synth = "build/bulbul_hr/synth/bulbul_hr.v"
-def = "build/bulbul_hr/place/bulbul_hr.def"
+synth = "$build/synth/bulbul_hr.v"
+def = "$build/$layout/bulbul_hr.def"
 
 # The layout is written with the kit's own LEFs, whose via rules and TopMetal1 pitch differ from the copy that
 # sign-off takes by default, and a DEF only reads back against the LEFs that wrote it.
