@@ -12,6 +12,47 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The SRAMs' read data leaves 0.9 ns after a clock-to-output of up to 5.45 ns,
+# so the registers that take it are held in the pin channel of their pair.
+# The write side has several ns to spare and would not fit there as well.
+set block [ord::get_db_block]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+
+# a channel runs from the top of a mirrored macro to the bottom of the one facing it
+set held 0
+set channels 0
+foreach lower $macros {
+    if {[$lower getOrient] ne "MX"} { continue }
+    set box [$lower getBBox]
+    set upper ""
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$other getOrient] eq "R0" && [$other_box xMin] == [$box xMin] && [$other_box yMin] > [$box yMax]
+            && ($upper eq "" || [$other_box yMin] < [[$upper getBBox] yMin])} {
+            set upper $other
+        }
+    }
+    set region [odb::dbRegion_create $block "channel_$channels"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [[$upper getBBox] yMin]
+    incr channels
+
+    foreach macro [list $lower $upper] {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal]} { continue }
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} { continue }
+                if {[[$other getMTerm] getName] ne "D" || [$inst getRegion] ne "NULL"} { continue }
+                $region addInst $inst
+                incr held
+            }
+        }
+    }
+}
+puts "place: $held registers held in $channels pin channels"
+
 # global placement
 global_placement -timing_driven -density $place_density -random_seed 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
