@@ -56,12 +56,40 @@ records below the table explain the runs that decided something.
      - not run
      - not run
      - 1.692
+   * - read registers in the channels, seed 1
+     - 148a59f
+     - place
+     - -0.806 / 1.039
+     - -19.00
+     - -0.635
+     - not run
+     - not run
+     - 1.699
+   * - same, seed 2
+     - 148a59f
+     - place
+     - -0.280 / 1.439
+     - -0.69
+     - -0.622
+     - not run
+     - not run
+     - not kept
+   * - same, seed 3
+     - 148a59f
+     - place
+     - -0.041 / 1.215
+     - -0.21
+     - -0.656
+     - not run
+     - not run
+     - not kept
 
 Overflow and DRC wait for global and detailed routing. Records:
 
 - :doc:`outline_from_scan_netlist`
 - :doc:`pdn_metal5_core_straps`
 - :doc:`place_first_rtl`
+- :doc:`place_channel_registers`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.
