@@ -43,7 +43,8 @@ estimated, and no read path is among the failing ones at any seed.
      - 8
      - 1.215
 
-What remains at seed 1 falls in two families, both set by the RTL::
+What remains at seed 1 falls in two families, both set by the RTL (endpoints
+within 0.1 ns of failing)::
 
     u_cand.lines_fetched     -> u_refill_next.write_data   -0.806   28 endpoints
     u_cand.pixel_half        -> u_runbuf.aligned_prev      -0.408    1
