@@ -67,7 +67,7 @@ $(PDN_DIR)/$(DESIGN).odb: $(PDN_DIR)/inputs.sha256
 	STAGE_DIR=$(PDN_DIR) $(pnr_command) flow/pdn.tcl 2>&1 | tee $(PDN_DIR)/pdn.log
 
 $(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/$(DESIGN).odb FORCE
-	@$(call update_stamp,$(PDN_DIR)/$(DESIGN).odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/place.tcl tools/tools.mk,place)
+	@$(call update_stamp,$(PDN_DIR)/$(DESIGN).odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/place.tcl flow/scan_stitch.tcl tools/tools.mk,place)
 
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(PLACE_DIR) $(pnr_command) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
