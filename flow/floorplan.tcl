@@ -99,7 +99,7 @@ proc arrange {height} {
         set south_count [expr {$pairs_needed - [llength $west]}]
         if {$south_count < 1 || [llength $south] < $south_count} { continue }
 
-        set row_y [expr {($notch_y + $height - $margin) / 2 - $row_pair_height / 2}]
+        set row_y [expr {$height - $margin - $row_pair_height}]
         return [dict create width $width height $height rows $rows \
             gap_west $gap_west gap_column $gap_column south_x $south_x \
             pairs [concat $west [lrange $south 0 [expr {$south_count - 1}]]] \
@@ -206,6 +206,16 @@ foreach pair [dict get $arrangement pairs] {
     place_macro -exact -macro_name [$upper getName] -orientation R0 \
         -location [list [snap $x $site_width] [snap [expr {$y + $bank_height + $bank_channel}] 0.42]]
     incr index 2
+}
+
+# The strip under the west column is reached only through the west gap, so
+# it is kept free of logic.
+set west_bottom [tcl::mathfunc::min {*}[lmap pair [dict get $arrangement pairs] {
+    lassign $pair x y
+    expr {$x == $core_margin ? $y : [continue]}
+}]]
+if {$west_bottom - $core_margin > $macro_halo} {
+    create_blockage -region [list $core_margin $core_margin [expr {$core_margin + $bank_width + $macro_halo}] $west_bottom]
 }
 
 # vector rows as one pair against the notch's west edge

@@ -48,16 +48,20 @@ set row_height 3.78
 # sram arrangement
 set line_bank RM_IHPSG13_1P_256x64_c2_bm_bist
 set vector_row RM_IHPSG13_1P_256x32_c2_bm_bist
-set bank_channel 65.0
-set vector_channel 45.0
 set back_gap 10.0
 set macro_halo 10.0
 set band_least 100.0
-set channel_wires 214
+set channel_wires 280
+set vector_channel_wires 150
 set refill_wires 67
+set channel_pitch 0.42
+set channel_layers 2
+set channel_use 0.6
+set bank_channel [expr {$channel_wires * $channel_pitch / ($channel_layers * $channel_use)}]
+set vector_channel [expr {$vector_channel_wires * $channel_pitch / ($channel_layers * $channel_use)}]
 set gap_pitch 0.48
 set gap_layers 2
-set gap_use 0.7
+set gap_use 0.6
 
 # routing
 set signal_layers Metal2-Metal5
