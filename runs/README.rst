@@ -62,7 +62,7 @@ records below the table explain the runs that decided something.
      - -0.806 / 1.039
      - -19.00
      - -0.635
-     - not run
+     - 138,360
      - not run
      - 1.699
    * - same, seed 2
@@ -83,13 +83,42 @@ records below the table explain the runs that decided something.
      - not run
      - not run
      - not kept
+   * - 98 um channels, strip blocked, seed 1
+     - 148a59f
+     - place
+     - -1.187 / 1.582
+     - -46.35
+     - -0.640
+     - 55,131
+     - not run
+     - 1.692
+   * - same, seed 2
+     - 148a59f
+     - place
+     - 0.055 / 1.487
+     - 0.00
+     - -0.648
+     - not run
+     - not run
+     - not kept
+   * - same, seed 3
+     - 148a59f
+     - place
+     - -0.415 / 1.762
+     - -1.11
+     - -0.648
+     - not run
+     - not run
+     - not kept
 
-Overflow and DRC wait for global and detailed routing. Records:
+Overflow is that of a trial global route on the placed database, in tracks.
+DRC waits for detailed routing. Records:
 
 - :doc:`outline_from_scan_netlist`
 - :doc:`pdn_metal5_core_straps`
 - :doc:`place_first_rtl`
 - :doc:`place_channel_registers`
+- :doc:`channel_congestion`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.
