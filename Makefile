@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place image clean FORCE
+.PHONY: all synth floorplan scan pdn place cts image clean FORCE
 
 include tools/tools.mk
 
@@ -11,10 +11,11 @@ MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 RTL_FILES ?= rtl/hr_pkg.sv $(filter-out rtl/hr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_SDC ?= constraints/$(DESIGN)_func.sdc
 FLOW_SDC ?= $(SYNTH_SDC)
+SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
 OPENROAD ?= openroad
 MAGICK ?= magick
 
-export DESIGN BUILD_DIR MACROS RTL_FILES SYNTH_SDC FLOW_SDC SYNTH_THREADS PNR_THREADS
+export DESIGN BUILD_DIR MACROS RTL_FILES SYNTH_SDC FLOW_SDC SHIFT_SDC SYNTH_THREADS PNR_THREADS
 
 all: place
 
@@ -71,6 +72,17 @@ $(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/$(DESIGN).odb FORCE
 
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(PLACE_DIR) $(pnr_command) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+
+# clock trees
+CTS_DIR := $(BUILD_DIR)/cts
+
+cts: $(CTS_DIR)/$(DESIGN).odb
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(DESIGN).odb FORCE
+	@$(call update_stamp,$(PLACE_DIR)/$(DESIGN).odb $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) flow/cts.tcl tools/tools.mk,cts)
+
+$(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.sha256
+	STAGE_DIR=$(CTS_DIR) $(pnr_command) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
 
 # layout picture from the placed DEF
 image: runs/images/place.png

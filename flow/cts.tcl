@@ -1,0 +1,155 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# slow and fast views, with func and shift timed together
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $macros {
+    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+read_lef $tech_lef
+read_lef $cell_lef
+foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
+}
+read_db $build/place/$design.odb
+
+set func_sdc $::env(FLOW_SDC)
+set shift_sdc $::env(SHIFT_SDC)
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+define_scene func_slow -mode func -liberty $slow_libs
+define_scene func_fast -mode func -liberty $fast_libs
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+set_mode func
+
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+estimate_parasitics -placement
+
+# trees, with the kit's fanout limit of 8 at the leaves
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25
+
+# The builder gives each pair of SRAMs a branch of its own and can pad it with
+# buffers up to the registers' latency. The read path from a macro's clock to
+# its bank registers is the tight one, while the address and write inputs
+# have over 2.5 ns to spare, so the padding is taken out. Each branch's pins
+# move up past every buffer that serves that branch alone, and the buffer
+# left driving them is sized for the load.
+set block [ord::get_db_block]
+set branches {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set net [[$inst findITerm A_CLK] getNet]
+    if {$net ni $branches} { lappend branches $net }
+}
+set removed 0
+foreach net $branches {
+    while {1} {
+        set buffer [[$net getFirstOutput] getInst]
+        set input [$buffer findITerm A]
+        if {$input eq "NULL"} { break }
+        set upper [$input getNet]
+        if {[llength [$upper getITerms]] != 2 || [llength [$upper getBTerms]] != 0} { break }
+        set pins [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $upper
+        }
+        $input disconnect
+        [$buffer findITerm X] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $upper
+        incr removed
+    }
+    [[$net getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+}
+puts "cts: [llength $branches] sram branches, $removed padding buffers taken out"
+
+# port budgets now follow the tree
+set ::clock_tree_built 1
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+set_mode func
+estimate_parasitics -placement
+
+proc report_slack {label} {
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        foreach side {max min} {
+            set worst [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
+            set failing [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1]
+            set total 0.0
+            foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
+            puts [format "%s: %s %s worst %.3f ns, total %.3f ns, %d failing endpoints" $label $scene \
+                [dict get {max setup min hold} $side] [get_property [lindex $worst 0] slack] $total [llength $failing]]
+        }
+    }
+}
+
+# arrival of the active edge at each clock pin, early and late averaged, per clock, sink kind and corner
+proc report_arrivals {label} {
+    set block [ord::get_db_block]
+    foreach clock {clk_pix clk_fab} {
+        set sinks [dict create registers {} srams {}]
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set master [[$block findInst [get_full_name [$pin instance]]] getMaster]
+            if {[$master isBlock]} {
+                dict lappend sinks srams $pin
+            } elseif {![string match *lgcp* [$master getName]]} {
+                dict lappend sinks registers $pin
+            }
+        }
+        foreach scene {func_slow func_fast} {
+            dict for {kind pins} $sinks {
+                if {![llength $pins]} { continue }
+                set times {}
+                foreach pin $pins {
+                    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+                    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+                        lappend times [expr {($early + $late) / 2.0}]
+                    }
+                }
+                set times [lsort -real $times]
+                puts [format "%s: %s %s %s %d pins, min %.3f max %.3f mean %.3f ns" $label $clock $scene $kind \
+                    [llength $times] [lindex $times 0] [lindex $times end] \
+                    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+            }
+        }
+    }
+}
+
+report_arrivals tree
+report_slack tree
+
+# repair at both corners and in both modes
+# The hold margin of 0.1 ns is what the SRAM inputs need to keep hold once
+# the wires are extracted. Hold repair puts delay cells on the long
+# write-data wires in the channels, which then reach the SRAM inputs above
+# their 0.6 ns slew limit, so slew is repaired after it and hold is padded
+# once more without downsizing.
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+repair_design -slew_margin 20
+repair_timing -hold -hold_margin 0.1 -skip_size_down
+detailed_placement
+check_placement -verbose
+
+report_arrivals repaired
+report_slack repaired
+
+save_stage
+
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+report_checks -path_delay max -scenes func_slow -group_path_count 20 -fields {slew cap fanout} -digits 3 > $stage_dir/setup_paths.rpt
+report_checks -path_delay min -scenes func_fast -group_path_count 10 -digits 3 > $stage_dir/hold_paths.rpt
+report_checks -path_delay min -scenes shift_fast -group_path_count 10 -digits 3 > $stage_dir/shift_hold_paths.rpt
