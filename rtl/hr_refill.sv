@@ -40,6 +40,10 @@ module hr_refill
   logic        head_load;
   logic        skid_next;
 
+  logic        sof_seen;
+  logic        done_seen;
+  logic [10:0] fetched_seen;
+
   alignment_t  state;
   alignment_t  state_now;
   logic        pixel_started;
@@ -54,6 +58,9 @@ module hr_refill
   logic        frame_complete;
   logic        early_line;
   logic        fetched_line;
+  logic        within_fetched;
+  logic        next_within_fetched;
+  logic        line_end;
   logic        line_open;
   logic        sof_open;
   logic [3:0]  head_bank;
@@ -64,6 +71,7 @@ module hr_refill
   logic        pop;
 
   logic [BANKS-1:0] write_entry;
+  logic [BANKS-1:0] entry_load;
   logic [BANKS-1:0] entry_line;
   logic [7:0]       entry_address;
   logic             previous_line_open;
@@ -105,29 +113,51 @@ module hr_refill
     end
   end
 
-  // pixel sof acts in its own cycle
-  // state, done and the fetched-line count follow a pixel_sof in the cycle
-  // that carries it, so that the residency check of line 0 sees the new frame
+  // pixel path, one cycle late
+  // The pixel path's frame start, done level and fetched-line count are
+  // registered here, because the candidate unit sits across the die. Seeing
+  // them a cycle late only holds refill words longer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sof_seen <= 1'b0;
+      done_seen <= 1'b1;
+      fetched_seen <= '0;
+    end else begin
+      sof_seen <= pixel_sof;
+      done_seen <= pixel_done;
+      fetched_seen <= lines_fetched;
+    end
+  end
+
+  // The state follows sof_seen in the cycle that carries it, so that the
+  // residency check of line 0, one cycle after the pixel sof, sees the new frame.
   always_comb begin
     state_now = state;
-    if (pixel_sof) begin
+    if (sof_seen) begin
       state_now = (state == AHEAD) ? MATCHED : BEHIND;
     end
   end
 
-  assign pixel_finished = pixel_done & ~pixel_sof;
+  assign pixel_finished = done_seen & ~sof_seen;
 
   // frame position of the head word
   assign frame_full = line_count >= height;
   assign frame_complete = (line_count == height) & (word_count == 8'd0);
   assign early_line = line_count < 11'd6;
-  assign fetched_line = {1'b0, line_count} <= {1'b0, lines_fetched} + 12'd5;
+
+  // fetched-line comparison for the line count of the next cycle
+  // fetched_line is registered from fetched_seen, so it lags the pixel path by
+  // two cycles, and it is cleared for the two cycles after a pixel sof, in
+  // which fetched_seen still holds the count of the frame before.
+  assign within_fetched = {1'b0, line_count} <= {1'b0, fetched_seen} + 12'd5;
+  assign next_within_fetched = {1'b0, line_count} < {1'b0, fetched_seen} + 12'd5;
+  assign line_end = store & ~head_sof & (word_count == 8'd255);
 
   // alignment rule
   always_comb begin
     case (state_now)
       BEHIND: line_open = 1'b1;
-      MATCHED: line_open = pixel_finished | early_line | (fetched_line & ~pixel_sof);
+      MATCHED: line_open = pixel_finished | early_line | (fetched_line & ~sof_seen);
       default: line_open = early_line;
     endcase
   end
@@ -152,10 +182,16 @@ module hr_refill
       bank_index <= '0;
       bank_address <= '0;
       framing_error <= 1'b0;
+      fetched_line <= 1'b0;
     end else begin
       framing_error <= pop & ~discard & (head_sof ? ~frame_complete : frame_full);
-      if (pixel_sof) begin
+      if (sof_seen) begin
         pixel_started <= 1'b1;
+      end
+      if (store & head_sof) begin
+        fetched_line <= ~sof_seen;
+      end else begin
+        fetched_line <= ~sof_seen & (line_end ? next_within_fetched : within_fetched);
       end
       state <= state_now;
       if (drop) begin
@@ -163,7 +199,7 @@ module hr_refill
       end
       if (store & head_sof) begin
         // the first sof after a reset goes ahead while the pixel path still waits for its own
-        state <= (state_now == BEHIND & (pixel_started | pixel_sof)) ? MATCHED : AHEAD;
+        state <= (state_now == BEHIND & (pixel_started | sof_seen)) ? MATCHED : AHEAD;
         discard <= 1'b0;
         line_count <= '0;
         word_count <= 8'd1;
@@ -183,7 +219,11 @@ module hr_refill
   end
 
   // write buffer, one entry per bank
+  // An empty entry takes the head word whether or not it is stored, so the
+  // 640 data enables do not wait for the acceptance decision. Only
+  // write_request says that an entry holds a word.
   assign write_entry = store ? head_select : '0;
+  assign entry_load = head_valid ? head_select & ~write_request : '0;
   assign entry_address = head_sof ? 8'd0 : bank_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -196,7 +236,7 @@ module hr_refill
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (write_entry[b]) begin
+      if (entry_load[b]) begin
         write_address[b] <= entry_address;
         write_data[b] <= head_data;
         entry_line[b] <= ~head_sof & line_count[0];
