@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts image clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish image route-image clean FORCE
 
 include tools/tools.mk
 
@@ -13,9 +13,11 @@ SYNTH_SDC ?= constraints/$(DESIGN)_func.sdc
 FLOW_SDC ?= $(SYNTH_SDC)
 SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+ROUTE_THREADS ?= 4
 MAGICK ?= magick
 
-export DESIGN BUILD_DIR MACROS RTL_FILES SYNTH_SDC FLOW_SDC SHIFT_SDC SYNTH_THREADS PNR_THREADS
+export DESIGN BUILD_DIR MACROS RTL_FILES SYNTH_SDC FLOW_SDC SHIFT_SDC SYNTH_THREADS PNR_THREADS ROUTE_THREADS
 
 all: place
 
@@ -73,16 +75,42 @@ $(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/$(DESIGN).odb FORCE
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(PLACE_DIR) $(pnr_command) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
 
-# clock trees
+# clock trees, routing and the final layout
 CTS_DIR := $(BUILD_DIR)/cts
+ROUTE_DIR := $(BUILD_DIR)/route
+FINAL_DIR := $(BUILD_DIR)/final
 
 cts: $(CTS_DIR)/$(DESIGN).odb
+route: $(ROUTE_DIR)/$(DESIGN).odb
+finish: $(FINAL_DIR)/$(DESIGN).gds
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(DESIGN).odb FORCE
 	@$(call update_stamp,$(PLACE_DIR)/$(DESIGN).odb $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) flow/cts.tcl tools/tools.mk,cts)
 
 $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.sha256
 	STAGE_DIR=$(CTS_DIR) $(pnr_command) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/$(DESIGN).odb FORCE
+	@$(call update_stamp,$(CTS_DIR)/$(DESIGN).odb $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) flow/route.tcl tools/tools.mk,route $(ROUTE_THREADS))
+
+$(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
+	STAGE_DIR=$(ROUTE_DIR) $(pnr_command) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
+
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb FORCE
+	@$(call update_stamp,$(ROUTE_DIR)/$(DESIGN).odb $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) flow/finish.tcl flow/gds.py tools/tools.mk,finish)
+
+$(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha256
+	STAGE_DIR=$(FINAL_DIR) $(pnr_command) flow/finish.tcl 2>&1 | tee $(FINAL_DIR)/finish.log
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb
+	STAGE_DIR=$(FINAL_DIR) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(FINAL_DIR)/gds.log
+
+route-image: runs/images/route.png
+
+runs/images/route.png: $(FINAL_DIR)/$(DESIGN).gds flow/gds.py
+	mkdir -p $(@D)
+	STAGE_DIR=$(FINAL_DIR) $(PYTHON_EXE) flow/gds.py $@
+	$(MAGICK) $@ -colors 32 $@
 
 # layout picture from the placed DEF
 image: runs/images/place.png

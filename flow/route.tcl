@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# slow and fast views, with func and shift timed together
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $macros {
+    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+read_lef $tech_lef
+read_lef $cell_lef
+foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
+}
+read_db $build/cts/$design.odb
+
+set ::clock_tree_built 1
+set func_sdc $::env(FLOW_SDC)
+set shift_sdc $::env(SHIFT_SDC)
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+define_scene func_slow -mode func -liberty $slow_libs
+define_scene func_fast -mode func -liberty $fast_libs
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+set_mode func
+
+proc report_slack {label} {
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        foreach side {max min} {
+            set worst [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
+            set failing [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1]
+            set total 0.0
+            foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
+            puts [format "%s: %s %s worst %.3f ns, total %.3f ns, %d failing endpoints" $label $scene \
+                [dict get {max setup min hold} $side] [get_property [lindex $worst 0] slack] $total [llength $failing]]
+        }
+    }
+}
+
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_dont_use $dont_use_cells
+
+# global route
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_slack global_route
+
+# repair on the global routes, whose changes are routed again at the end
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack repaired
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    > $stage_dir/global_route_paths.rpt
+
+# Detailed routing takes most of the run, and setup reads about 0.6 ns worse
+# on global routes than once extracted, so only a miss of over 10% of the
+# period stops the flow here.
+set worst [get_property [lindex [find_timing_paths -path_delay max -scenes func_slow -sort_by_slack] 0] slack]
+if {$worst < -0.645} {
+    error "route: setup misses by [format %.3f [expr {-$worst}]] ns on the global routes, see global_route_paths.rpt"
+}
+
+# antennas on the global routes
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas -report_file $stage_dir/antenna_global.rpt
+detailed_placement
+check_placement -verbose
+
+# detailed route, signals up to Metal5 only
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $stage_dir/route_drc.rpt -top_routing_layer Metal5 -verbose 1
+set_thread_count $::env(PNR_THREADS)
+
+save_stage
+
+check_antennas -report_file $stage_dir/antenna.rpt
+set markers 0
+if {[file exists $stage_dir/route_drc.rpt]} {
+    set report [open $stage_dir/route_drc.rpt]
+    set markers [regexp -all {violation type:} [read $report]]
+    close $report
+}
+puts "route: $markers router violations"
