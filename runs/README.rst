@@ -2,10 +2,12 @@ Runs
 ====
 
 Each row is one run of the flow at full size. Timing is at the slow corner
-(1.08 V, 125 C) with the functional constraints, 5% derates and ideal clocks,
-since the clock tree is not built yet. Hold before the tree is shown for
-completeness and is not judged. Area is the placed standard-cell area. The
-records below the table explain the runs that decided something.
+(1.08 V, 125 C) with the functional constraints, 5% derates and ideal clocks
+up to placement. From the clock tree on, clocks are propagated and hold is
+the worst of func and shift at the slow and fast corners. Hold before the
+tree is shown for completeness and is not judged. Area is the placed
+standard-cell area. The records below the table explain the runs that
+decided something.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +112,24 @@ records below the table explain the runs that decided something.
      - not run
      - not run
      - not kept
+   * - clock trees, seed 1
+     - 148a59f
+     - cts
+     - 0.289 / 1.614
+     - 0.00
+     - 0.100
+     - not run
+     - not run
+     - 1.801
+   * - first global route on the trees
+     - 148a59f
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 66,770
+     - not run
+     - 1.801
 
 Overflow is that of a trial global route on the placed database, in tracks.
 DRC waits for detailed routing. Records:
@@ -119,6 +139,8 @@ DRC waits for detailed routing. Records:
 - :doc:`place_first_rtl`
 - :doc:`place_channel_registers`
 - :doc:`channel_congestion`
+- :doc:`cts_first_trees`
+- :doc:`route_first_global`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.
