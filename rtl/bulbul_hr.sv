@@ -209,8 +209,8 @@ module bulbul_hr
   logic        delayed_eol;
   logic        delayed_side;
   pixel_t      delayed_ip;
-  logic [2:0]  delayed_column;
-  logic        delayed_half;
+  logic [2:0]  early_column;
+  logic        early_half;
   config_t     aligned_config;
 
   hr_cand u_cand (
@@ -245,8 +245,8 @@ module bulbul_hr
     .delayed_eol           (delayed_eol),
     .delayed_side          (delayed_side),
     .delayed_ip            (delayed_ip),
-    .delayed_column        (delayed_column),
-    .delayed_half          (delayed_half),
+    .early_column          (early_column),
+    .early_half            (early_half),
     .aligned_config        (aligned_config),
     .counters              (counters_pix)
   );
@@ -313,8 +313,8 @@ module bulbul_hr
     .pixel_eol           (delayed_eol),
     .pixel_side          (delayed_side),
     .pixel_ip            (delayed_ip),
-    .pixel_column        (delayed_column),
-    .pixel_half          (delayed_half),
+    .early_column        (early_column),
+    .early_half          (early_half),
     .aligned_valid       (aligned_valid),
     .aligned_process     (aligned_process),
     .aligned_sof         (aligned_sof),

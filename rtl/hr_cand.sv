@@ -37,8 +37,8 @@ module hr_cand
   output logic        delayed_eol,
   output logic        delayed_side,
   output pixel_t      delayed_ip,
-  output logic [2:0]  delayed_column,
-  output logic        delayed_half,
+  output logic [2:0]  early_column,
+  output logic        early_half,
   output config_t     aligned_config,
 
   output counters_t   counters
@@ -190,9 +190,9 @@ module hr_cand
   logic [LAST_STAGE:2]          pixel_eol_flag;
   logic [LAST_STAGE:2]          pixel_side;
   logic [11:2]                  pixel_frame;
-  logic [LAST_STAGE:7]          pixel_half;
+  logic [LAST_STAGE-1:7]        pixel_half;
   logic [CAPTURE_STAGE:2][10:0] pixel_column;
-  logic [LAST_STAGE:7][2:0]     pixel_column_low;
+  logic [LAST_STAGE-1:7][2:0]   pixel_column_low;
   pixel_t [LAST_STAGE:2]        pixel_data;
   logic                         beat_stage_2;
   logic [LAST_STAGE-1:2]        kill_mask;
@@ -292,9 +292,9 @@ module hr_cand
       pixel_eol_flag <= {pixel_eol_flag[LAST_STAGE-1:2], eol_flag};
       pixel_side <= {pixel_side[LAST_STAGE-1:2], mv_taken & beat_side};
       pixel_frame <= {pixel_frame[10:2], frame_start ? ~frame_id : frame_id};
-      pixel_half <= {pixel_half[LAST_STAGE-1:7], capture ? ~half_toggle : half_toggle};
+      pixel_half <= {pixel_half[LAST_STAGE-2:7], capture ? ~half_toggle : half_toggle};
       pixel_column <= {pixel_column[CAPTURE_STAGE-1:2], column};
-      pixel_column_low <= {pixel_column_low[LAST_STAGE-1:7], slot_index};
+      pixel_column_low <= {pixel_column_low[LAST_STAGE-2:7], slot_index};
       beat_stage_2 <= beat;
     end
   end
@@ -326,8 +326,10 @@ module hr_cand
   assign delayed_eol = pixel_eol_flag[LAST_STAGE];
   assign delayed_side = pixel_side[LAST_STAGE];
   assign delayed_ip = pixel_data[LAST_STAGE];
-  assign delayed_column = pixel_column_low[LAST_STAGE];
-  assign delayed_half = pixel_half[LAST_STAGE];
+
+  // the run buffer keeps its own copies of the last stage of these
+  assign early_column = pixel_column_low[LAST_STAGE-1];
+  assign early_half = pixel_half[LAST_STAGE-1];
 
   // vectors of this block and the one before
   vector_t block_current;

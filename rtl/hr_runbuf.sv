@@ -19,8 +19,8 @@ module hr_runbuf
   input  logic                     pixel_eol,
   input  logic                     pixel_side,
   input  pixel_t                   pixel_ip,
-  input  logic [2:0]               pixel_column,
-  input  logic                     pixel_half,
+  input  logic [2:0]               early_column,
+  input  logic                     early_half,
 
   output logic                     aligned_valid,
   output logic                     aligned_process,
@@ -104,12 +104,35 @@ module hr_runbuf
   taps_t [N_CAND-1:0] prev_taps;
   taps_t [N_CAND-1:0] next_taps;
 
+  // The half and column select every aligned bit, so each candidate and frame
+  // takes its own copy of them from the stage before, placed next to its own
+  // taps, instead of one register that fans out across the match unit.
   for (genvar index = 0; index < N_CAND; index++) begin : g_align
-    run_t current;
+    logic       prev_half;
+    logic       next_half;
+    logic [2:0] prev_column;
+    logic [2:0] next_column;
+    run_t       prev_run;
+    run_t       next_run;
 
-    assign current = pixel_half ? runs[1][index] : runs[0][index];
-    assign prev_taps[index] = run_taps(current.prev_words, current.prev_positions, pixel_column);
-    assign next_taps[index] = run_taps(current.next_words, current.next_positions, pixel_column);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prev_half <= 1'b0;
+        next_half <= 1'b0;
+        prev_column <= '0;
+        next_column <= '0;
+      end else begin
+        prev_half <= early_half;
+        next_half <= early_half;
+        prev_column <= early_column;
+        next_column <= early_column;
+      end
+    end
+
+    assign prev_run = prev_half ? runs[1][index] : runs[0][index];
+    assign next_run = next_half ? runs[1][index] : runs[0][index];
+    assign prev_taps[index] = run_taps(prev_run.prev_words, prev_run.prev_positions, prev_column);
+    assign next_taps[index] = run_taps(next_run.next_words, next_run.next_positions, next_column);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
