@@ -66,7 +66,9 @@ counted apart from the registers.
      - 0.005
 
 Every register lies within 0.17 ns of its clock's mean at the slow corner,
-inside the 0.3 ns that sign-off allows at ports.
+inside the 0.3 ns that sign-off allows at ports. The slowest edge at a
+register's clock pin is 125 ps with the typical library, against a limit of
+150 ps.
 
 SRAM clocks
 -----------
