@@ -43,6 +43,7 @@ module hr_refill
   logic        sof_seen;
   logic        done_seen;
   logic [10:0] fetched_seen;
+  logic [10:0] height_seen;
 
   alignment_t  state;
   alignment_t  state_now;
@@ -55,6 +56,7 @@ module hr_refill
   logic [7:0]  bank_address;
 
   logic        frame_full;
+  logic        next_frame_full;
   logic        frame_complete;
   logic        early_line;
   logic        fetched_line;
@@ -114,18 +116,20 @@ module hr_refill
   end
 
   // pixel path, one cycle late
-  // The pixel path's frame start, done level and fetched-line count are
-  // registered here, because the candidate unit sits across the die. Seeing
-  // them a cycle late only holds refill words longer.
+  // The pixel path's frame start, done level, fetched-line count and height
+  // are registered here, because the candidate unit sits across the die.
+  // Seeing them a cycle late only holds refill words longer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sof_seen <= 1'b0;
       done_seen <= 1'b1;
       fetched_seen <= '0;
+      height_seen <= CONFIG_RESET.height;
     end else begin
       sof_seen <= pixel_sof;
       done_seen <= pixel_done;
       fetched_seen <= lines_fetched;
+      height_seen <= height;
     end
   end
 
@@ -141,9 +145,20 @@ module hr_refill
   assign pixel_finished = done_seen & ~sof_seen;
 
   // frame position of the head word
-  assign frame_full = line_count >= height;
-  assign frame_complete = (line_count == height) & (word_count == 8'd0);
+  // frame_full is registered from the next line count against height, which
+  // is height_seen in the cycle that uses it.
+  assign frame_complete = (line_count == height_seen) & (word_count == 8'd0);
   assign early_line = line_count < 11'd6;
+
+  always_comb begin
+    if (store & head_sof) begin
+      next_frame_full = height == 11'd0;
+    end else if (line_end) begin
+      next_frame_full = {1'b0, line_count} + 12'd1 >= {1'b0, height};
+    end else begin
+      next_frame_full = line_count >= height;
+    end
+  end
 
   // fetched-line comparison for the line count of the next cycle
   // fetched_line is registered from fetched_seen, so it lags the pixel path by
@@ -183,8 +198,10 @@ module hr_refill
       bank_address <= '0;
       framing_error <= 1'b0;
       fetched_line <= 1'b0;
+      frame_full <= 1'b0;
     end else begin
       framing_error <= pop & ~discard & (head_sof ? ~frame_complete : frame_full);
+      frame_full <= next_frame_full;
       if (sof_seen) begin
         pixel_started <= 1'b1;
       end
