@@ -126,8 +126,8 @@ module bulbul_hr
   logic [BANKS-1:0]       next_read_enable;
   logic [BANKS-1:0][7:0]  prev_read_address;
   logic [BANKS-1:0][7:0]  next_read_address;
-  logic [BANKS-1:0][63:0] prev_bank_q;
-  logic [BANKS-1:0][63:0] next_bank_q;
+  logic [PAIRS-1:0][63:0] prev_pair_q;
+  logic [PAIRS-1:0][63:0] next_pair_q;
 
   hr_refill u_refill_prev (
     .clk           (clk_pix),
@@ -174,7 +174,7 @@ module bulbul_hr
     .rst_n         (rst_n),
     .read_enable   (prev_read_enable),
     .read_address  (prev_read_address),
-    .bank_q        (prev_bank_q),
+    .pair_q        (prev_pair_q),
     .write_request (prev_write_request),
     .write_address (prev_write_address),
     .write_data    (prev_write_data),
@@ -186,7 +186,7 @@ module bulbul_hr
     .rst_n         (rst_n),
     .read_enable   (next_read_enable),
     .read_address  (next_read_address),
-    .bank_q        (next_bank_q),
+    .pair_q        (next_pair_q),
     .write_request (next_write_request),
     .write_address (next_write_address),
     .write_data    (next_write_data),
@@ -273,10 +273,10 @@ module bulbul_hr
     .candidate_half        (candidate_half),
     .prev_read_enable      (prev_read_enable),
     .prev_read_address     (prev_read_address),
-    .prev_bank_q           (prev_bank_q),
+    .prev_pair_q           (prev_pair_q),
     .next_read_enable      (next_read_enable),
     .next_read_address     (next_read_address),
-    .next_bank_q           (next_bank_q),
+    .next_pair_q           (next_pair_q),
     .load_valid            (load_valid),
     .load_index            (load_index),
     .load_half             (load_half),

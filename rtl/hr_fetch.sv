@@ -16,10 +16,10 @@ module hr_fetch
 
   output logic [BANKS-1:0]       prev_read_enable,
   output logic [BANKS-1:0][7:0]  prev_read_address,
-  input  logic [BANKS-1:0][63:0] prev_bank_q,
+  input  logic [PAIRS-1:0][63:0] prev_pair_q,
   output logic [BANKS-1:0]       next_read_enable,
   output logic [BANKS-1:0][7:0]  next_read_address,
-  input  logic [BANKS-1:0][63:0] next_bank_q,
+  input  logic [PAIRS-1:0][63:0] next_pair_q,
 
   output logic                   load_valid,
   output logic [2:0]             load_index,
@@ -361,8 +361,8 @@ module hr_fetch
     pending_half <= request_half;
   end
 
-  // lane selection, lane t carries word first + t
-  logic [FRAMES-1:0][LANES-1:0][BANKS-1:0] lane_select;
+  // lane selection, lane t carries word first + t from the pair that holds its bank
+  logic [FRAMES-1:0][LANES-1:0][PAIRS-1:0] lane_select;
   logic [FRAMES-1:0][11:0][3:0]            lane_positions;
 
   // run pixel e of the block sits at offset + e of the 16 pixels read, clamped
@@ -391,8 +391,8 @@ module hr_fetch
       load_valid <= pending_valid;
       for (int frame = 0; frame < FRAMES; frame++) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          for (int bank = 0; bank < BANKS; bank++) begin
-            lane_select[frame][lane][bank] <= (32'(pending_bank[frame]) + lane) % BANKS == bank;
+          for (int pair = 0; pair < PAIRS; pair++) begin
+            lane_select[frame][lane][pair] <= (32'(pending_bank[frame]) + lane) % BANKS % PAIRS == pair;
           end
         end
       end
@@ -414,9 +414,9 @@ module hr_fetch
     prev_lanes = '0;
     next_lanes = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        prev_lanes[lane] = prev_lanes[lane] | (prev_bank_q[bank] & {64{lane_select[0][lane][bank]}});
-        next_lanes[lane] = next_lanes[lane] | (next_bank_q[bank] & {64{lane_select[1][lane][bank]}});
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        prev_lanes[lane] = prev_lanes[lane] | (prev_pair_q[pair] & {64{lane_select[0][lane][pair]}});
+        next_lanes[lane] = next_lanes[lane] | (next_pair_q[pair] & {64{lane_select[1][lane][pair]}});
       end
     end
   end

@@ -6,7 +6,7 @@ module hr_linebuf
 
   input  logic [BANKS-1:0]       read_enable,
   input  logic [BANKS-1:0][7:0]  read_address,
-  output logic [BANKS-1:0][63:0] bank_q,
+  output logic [PAIRS-1:0][63:0] pair_q,
 
   input  logic [BANKS-1:0]       write_request,
   input  logic [BANKS-1:0][7:0]  write_address,
@@ -17,6 +17,7 @@ module hr_linebuf
   logic [BANKS-1:0]       macro_enable;
   logic [BANKS-1:0][7:0]  macro_address;
   logic [BANKS-1:0][63:0] read_data;
+  logic [BANKS-1:0][63:0] bank_q;
 
   // a read always wins, the write waits in its entry
   assign macro_enable = read_enable | write_request;
@@ -124,6 +125,23 @@ module hr_linebuf
   // clock-to-output is over 5 ns at the slow corner
   always_ff @(posedge clk) begin
     bank_q <= read_data;
+  end
+
+  // pair merge
+  // Banks p and p + 5 share a pin channel. Four consecutive words of a line lie in four consecutive banks, so the
+  // two are never read in one cycle, and one word per pair leaves the channel.
+  logic [PAIRS-1:0] low_read;
+  logic [PAIRS-1:0] low_taken;
+
+  always_ff @(posedge clk) begin
+    low_read <= read_enable[PAIRS-1:0];
+    low_taken <= low_read;
+  end
+
+  always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_q[pair] = low_taken[pair] ? bank_q[pair] : bank_q[pair + PAIRS];
+    end
   end
 
 endmodule

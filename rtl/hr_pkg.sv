@@ -10,6 +10,7 @@ package hr_pkg;
   localparam int WORDS_PER_LINE = COLUMNS / 4;
   localparam int LINE_SLOTS = 10;
   localparam int BANKS = 10;
+  localparam int PAIRS = BANKS / 2;
   localparam int MAX_DX = 32;
   localparam int MAX_DY = 4;
 
