@@ -124,13 +124,16 @@ proc get_vector_rows {} {
     return [lsort -command compare_names $found]
 }
 
-# previous frame before next frame, then by bank number
+# Previous frame before next frame, and banks p and p + 5 of a frame next to
+# each other, so that they face each other across one channel. The line
+# buffer merges their read words there, since no fetch reads both at once.
 proc bank_key {inst} {
     set name [$inst getName]
     set frame [expr {[string match *next* $name] ? 1 : 0}]
     set number 0
     regexp {(\d+)\D*$} $name -> number
-    return [expr {$frame * 100 + $number}]
+    set pairs 5
+    return [expr {$frame * 100 + ($number % $pairs) * 2 + $number / $pairs}]
 }
 
 proc compare_names {a b} {
