@@ -130,6 +130,33 @@ decided something.
      - 66,770
      - not run
      - 1.801
+   * - RTL timing fixes, seed 1
+     - b550c3c
+     - place
+     - 0.027 / 1.736
+     - 0.00
+     - -0.641
+     - not run
+     - not run
+     - 1.700
+   * - same, seed 2
+     - b550c3c
+     - place
+     - -0.034 / 1.464
+     - -0.07
+     - -0.629
+     - not run
+     - not run
+     - not kept
+   * - same, seed 3
+     - b550c3c
+     - place
+     - 0.005 / 1.580
+     - 0.00
+     - -0.648
+     - not run
+     - not run
+     - not kept
 
 Overflow is that of a trial global route on the placed database, in tracks.
 DRC waits for detailed routing. Records:
@@ -141,6 +168,7 @@ DRC waits for detailed routing. Records:
 - :doc:`channel_congestion`
 - :doc:`cts_first_trees`
 - :doc:`route_first_global`
+- :doc:`rtl_timing_refill_alignment`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.
