@@ -90,6 +90,7 @@ package bulbul_hr_tb_pkg;
     int frame;
     int line;
     int column;
+    int line_key;
     bit sof;
     bit eol;
     bit occ;
@@ -272,7 +273,9 @@ module bulbul_hr_tb;
     .scan_out(scan_out)
   );
 
-  // cycle count, read at a rising edge as the number of the cycle that starts there
+  // Stimulus is driven and outputs are sampled at falling edges, clear of the order in which a simulator
+  // runs processes at a rising edge. A beat driven at a falling edge while cycle reads n is registered at
+  // rising edge n + 1, and an output sampled while cycle reads m was launched at rising edge m.
   longint cycle = 0;
 
   always @(posedge clk_pix) begin
@@ -317,6 +320,8 @@ module bulbul_hr_tb;
   bit in_line = 1'b0;
   int column = 0;
   int lines_done = 0;
+  int line_key = 0;
+  int resumed_lines = 0;
   frame_record frames[int];
   beat_t expected[$];
 
@@ -328,6 +333,9 @@ module bulbul_hr_tb;
   bit refill_discarding[2] = '{1'b1, 1'b1};
   int refill_count[2] = '{0, 0};
   int refill_serial[2] = '{0, 0};
+  longint early_since[2] = '{0, 0};
+  int early_words[2] = '{0, 0};
+  bit early_reported[2] = '{1'b0, 1'b0};
 
   // counters as the pixel domain should hold them
   int framing_low = 0;
@@ -355,28 +363,50 @@ module bulbul_hr_tb;
 
   // pixel stream model
 
+  // a stream that took its next sof word while still matched becomes ahead only when the frame ends
+  function automatic void frame_finished(longint finished_cycle);
+    pix_finished = 1'b1;
+    for (int stream = 0; stream < 2; stream++) begin
+      if (alignment[stream] == MATCHED && ahead_picture[stream] != null) begin
+        if (!early_reported[stream]) begin
+          fail($sformatf("refill stream %0d took its sof word %0d cycles before the pixel stream finished its frame, and %0d words in all",
+                         stream, finished_cycle - early_since[stream], early_words[stream]));
+          early_reported[stream] = 1'b1;
+        end
+        alignment[stream] = AHEAD;
+      end
+    end
+  endfunction
+
+  int framing_notes = 0;
+
   function automatic void framing_error(int error_column, string reason);
+    if (framing_notes < 20) begin
+      framing_notes++;
+      $display("NOTE framing error in frame %0d line %0d column %0d: %s%s", pix_frame, lines_done, error_column, reason,
+               pix_frame >= 0 && !pix_errored ? "" : ", outside a frame");
+    end
     if (pix_frame >= 0 && !pix_errored) begin
       framing_low++;
       framing_high++;
     end else begin
       framing_high++;
     end
-    if (pix_frame >= 0 && frames[pix_frame].lines.exists(lines_done)) begin
+    if (pix_frame >= 0 && in_line && frames[pix_frame].lines.exists(line_key)) begin
       line_record line;
-      line = frames[pix_frame].lines[lines_done];
+      line = frames[pix_frame].lines[line_key];
       if (floor_block(error_column - 1) < line.error_column) begin
         line.error_column = floor_block(error_column - 1);
       end
     end
     pix_errored = 1'b1;
-    pix_finished = 1'b1;
+    frame_finished(cycle);
   endfunction
 
   function automatic void take_settings(frame_record frame);
     realtime registered;
     realtime delay;
-    registered = $realtime + pix_period;
+    registered = $realtime + pix_period / 2.0;
     frame.settings[0] = snapshot;
     frame.alternatives = 1;
     if (commit_pending) begin
@@ -430,6 +460,7 @@ module bulbul_hr_tb;
     end
     frame = new(next_frame_id);
     frame.wrong_count_start = pix_frame >= 0 && !pix_errored && lines_done != frames[pix_frame].height;
+    frame_finished(beat_cycle);
     next_frame_id++;
     take_settings(frame);
     frames[frame.id] = frame;
@@ -438,6 +469,7 @@ module bulbul_hr_tb;
         alignment[stream] = MATCHED;
         frame.pictures[stream] = ahead_picture[stream];
         ahead_picture[stream].pixel_frame = frame.id;
+        ahead_picture[stream] = null;
       end else begin
         alignment[stream] = BEHIND;
       end
@@ -472,7 +504,13 @@ module bulbul_hr_tb;
         underrun_high++;
       end
     end
-    frames[pix_frame].lines[lines_done] = line;
+    // beats that resume after a gap get a record of their own, so the line's earlier beats keep theirs
+    line_key = lines_done;
+    if (frames[pix_frame].lines.exists(line_key)) begin
+      resumed_lines++;
+      line_key = 100000 + resumed_lines;
+    end
+    frames[pix_frame].lines[line_key] = line;
   endfunction
 
   function automatic void observe_pixel(bit mv_beat, bit ip_beat, logic [39:0] mv, logic [15:0] ip, longint beat_cycle);
@@ -529,6 +567,7 @@ module bulbul_hr_tb;
       item.cycle = beat_cycle;
       item.frame = pix_frame;
       item.line = lines_done;
+      item.line_key = line_key;
       item.column = column;
       item.sof = word.sof;
       item.eol = word.eol;
@@ -542,7 +581,7 @@ module bulbul_hr_tb;
       in_line = 1'b0;
       lines_done++;
       if (pix_frame >= 0 && lines_done == frames[pix_frame].height) begin
-        pix_finished = 1'b1;
+        frame_finished(beat_cycle);
       end
     end
   endfunction
@@ -581,11 +620,13 @@ module bulbul_hr_tb;
           end
         end
         MATCHED: begin
-          if (!pix_finished) begin
-            fail($sformatf("refill stream %0d took its sof word before the pixel stream finished its frame", stream));
-          end
-          alignment[stream] = AHEAD;
           ahead_picture[stream] = picture;
+          if (pix_finished) begin
+            alignment[stream] = AHEAD;
+          end else begin
+            early_since[stream] = taken;
+            early_words[stream] = 1;
+          end
         end
         AHEAD: begin
           if (taken - pix_last_sof > 10) begin
@@ -596,6 +637,11 @@ module bulbul_hr_tb;
       endcase
     end else if (refill_discarding[stream] || refill_first[stream]) begin
       return;
+    end else if (alignment[stream] == MATCHED && ahead_picture[stream] != null) begin
+      early_words[stream]++;
+      current_picture[stream].words.push_back(data);
+      current_picture[stream].taken_cycle.push_back(taken);
+      refill_count[stream]++;
     end else if (refill_count[stream] >= words_per_frame) begin
       refill_errors[stream]++;
       refill_discarding[stream] = 1'b1;
@@ -701,7 +747,7 @@ module bulbul_hr_tb;
       return;
     end
     frame = frames[beat.frame];
-    line = frame.lines[beat.line];
+    line = frame.lines[beat.line_key];
     frame.outputs++;
     if (frame.outputs == 1) begin
       frame.first_output = output_cycle;
@@ -795,9 +841,9 @@ module bulbul_hr_tb;
     end
   endfunction
 
-  always @(posedge clk_pix) begin : output_monitor
+  always @(negedge clk_pix) begin : output_monitor
     longint output_cycle;
-    output_cycle = cycle - 1;
+    output_cycle = cycle;
     if (monitor_on) begin
       if (rst_pix_n === 1'b0) begin
         if (px_valid !== 1'b0) begin
@@ -845,8 +891,8 @@ module bulbul_hr_tb;
   end
 
   // no refill word is taken while the pixel domain is in reset
-  always @(posedge clk_pix) begin : ready_monitor
-    if (monitor_on && (pix_in_reset || cycle - 1 < pix_accept_from - 1)) begin
+  always @(negedge clk_pix) begin : ready_monitor
+    if (monitor_on && (pix_in_reset || cycle <= pix_accept_from)) begin
       if (rf_prev_ready !== 1'b0 || rf_next_ready !== 1'b0) begin
         fail("rf_*_ready high while the pixel domain is in reset");
       end
@@ -855,7 +901,7 @@ module bulbul_hr_tb;
     end
   end
 
-  always @(posedge clk_fab) begin : bus_monitor
+  always @(negedge clk_fab) begin : bus_monitor
     if (monitor_on && rst_fab_n === 1'b1 && ($isunknown(ahb_readyout) || $isunknown(ahb_resp))) begin
       fail("ahb_readyout or ahb_resp unknown after reset");
     end
@@ -923,10 +969,26 @@ module bulbul_hr_tb;
     sof = 1'b0;
     forever begin
       logic ready;
-      @(posedge clk_pix);
+      @(negedge clk_pix);
       ready = stream == 0 ? rf_prev_ready : rf_next_ready;
+      if (!offering && refill_run[stream] && !source.chance(refill_throttle[stream])) begin
+        offering = 1'b1;
+        data = refill_word(stream, serial, line, word);
+        sof = line == 0 && word == 0;
+      end
+      if (stream == 0) begin
+        rf_prev_valid = offering;
+        rf_prev_data = offering ? data : {source.next(), source.next()};
+        rf_prev_sof = offering ? sof : source.next() % 2 == 1;
+      end else begin
+        rf_next_valid = offering;
+        rf_next_data = offering ? data : {source.next(), source.next()};
+        rf_next_sof = offering ? sof : source.next() % 2 == 1;
+      end
+
+      // the word is taken at the coming rising edge
       if (offering && ready === 1'b1) begin
-        refill_taken(stream, data, sof, cycle - 1);
+        refill_taken(stream, data, sof, cycle);
         offering = 1'b0;
         word++;
         if (word == words_in_line) begin
@@ -941,31 +1003,17 @@ module bulbul_hr_tb;
           words_in_line = serial == refill_short_serial[stream] && line == refill_short_line ? WORDS_PER_LINE - 2 : WORDS_PER_LINE;
         end
       end
-      if (!offering && refill_run[stream] && !source.chance(refill_throttle[stream])) begin
-        offering = 1'b1;
-        data = refill_word(stream, serial, line, word);
-        sof = line == 0 && word == 0;
-      end
-      if (stream == 0) begin
-        rf_prev_valid <= offering;
-        rf_prev_data <= offering ? data : {source.next(), source.next()};
-        rf_prev_sof <= offering ? sof : source.next() % 2 == 1;
-      end else begin
-        rf_next_valid <= offering;
-        rf_next_data <= offering ? data : {source.next(), source.next()};
-        rf_next_sof <= offering ? sof : source.next() % 2 == 1;
-      end
     end
   endtask
 
   // pixel driver
 
   task automatic drive_pixel(bit mv_beat, bit ip_beat, logic [39:0] mv, logic [15:0] ip);
-    @(posedge clk_pix);
-    mv_valid <= mv_beat;
-    ip_valid <= ip_beat;
-    mv_data <= mv;
-    ip_data <= ip;
+    @(negedge clk_pix);
+    mv_valid = mv_beat;
+    ip_valid = ip_beat;
+    mv_data = mv;
+    ip_data = ip;
     observe_pixel(mv_beat, ip_beat, mv, ip, cycle);
   endtask
 
@@ -1174,17 +1222,17 @@ module bulbul_hr_tb;
 
   task automatic drive_address(ahb_op_t op, bit active);
     if (active) begin
-      ahb_sel <= 1'b1;
-      ahb_trans <= 2'b10;
-      ahb_addr <= op.address;
-      ahb_write <= op.write;
-      ahb_size <= op.size;
+      ahb_sel = 1'b1;
+      ahb_trans = 2'b10;
+      ahb_addr = op.address;
+      ahb_write = op.write;
+      ahb_size = op.size;
     end else begin
-      ahb_sel <= 1'b0;
-      ahb_trans <= 2'b00;
-      ahb_addr <= 12'(pixel_random.next());
-      ahb_write <= 1'b0;
-      ahb_size <= 3'd2;
+      ahb_sel = 1'b0;
+      ahb_trans = 2'b00;
+      ahb_addr = 12'(pixel_random.next());
+      ahb_write = 1'b0;
+      ahb_size = 3'd2;
     end
   endtask
 
@@ -1219,13 +1267,14 @@ module bulbul_hr_tb;
     endcase
   endfunction
 
-  // starts at a rising edge of clk_fab with the first address phase
+  // starts at a falling edge of clk_fab with the first address phase
   task automatic ahb_run(input ahb_op_t ops[$], output ahb_result_t results[$]);
     int address_op;
     int data_op;
     int data_cycles;
     bit first_ready;
     bit first_response;
+    bit drive;
     int guard;
     ahb_op_t idle_op;
     results = {};
@@ -1237,19 +1286,27 @@ module bulbul_hr_tb;
       empty.done = 0.0;
       results.push_back(empty);
     end
+    idle_op = '{default: '0};
     address_op = ops.size() > 0 ? 0 : -1;
     data_op = -1;
     data_cycles = 0;
     first_ready = 1'b0;
     first_response = 1'b0;
     guard = 0;
-    idle_op = '{default: '0};
     drive_address(ops.size() > 0 ? ops[0] : idle_op, address_op >= 0);
-    while (address_op >= 0 || data_op >= 0) begin
+    drive = 1'b0;
+    forever begin
       logic ready;
       logic response;
       logic [31:0] data;
-      @(posedge clk_fab);
+      if (drive) begin
+        @(negedge clk_fab);
+        ahb_wdata = data_op >= 0 && ops[data_op].write ? ops[data_op].data : pixel_random.next();
+        drive_address(address_op >= 0 ? ops[address_op] : idle_op, address_op >= 0);
+        drive = 1'b0;
+      end else if (guard > 0) begin
+        @(negedge clk_fab);
+      end
       ready = ahb_readyout;
       response = ahb_resp;
       data = ahb_rdata;
@@ -1258,6 +1315,8 @@ module bulbul_hr_tb;
         fail("bus transfer never completed");
         break;
       end
+
+      // the data phase of this cycle ends at the coming rising edge when ready is high
       if (data_op >= 0) begin
         data_cycles++;
         if (data_cycles == 1) begin
@@ -1269,7 +1328,7 @@ module bulbul_hr_tb;
           result.data = data;
           result.error = response === 1'b1;
           result.shape_ok = result.error ? data_cycles == 2 && !first_ready && first_response : data_cycles == 1 && response === 1'b0;
-          result.done = $realtime;
+          result.done = $realtime + fab_period / 2.0;
           results[data_op] = result;
           if (!result.shape_ok) begin
             fail($sformatf("bus response to %s 0x%03h took %0d cycles (first readyout %0d resp %0d, last resp %b)",
@@ -1284,16 +1343,20 @@ module bulbul_hr_tb;
           end
         end
       end
+
+      // the address phase on the bus is taken at the same edge
       if (ready === 1'b1) begin
+        if (address_op < 0) begin
+          break;
+        end
         data_op = address_op;
         data_cycles = 0;
-        if (data_op >= 0) begin
-          ahb_wdata <= ops[data_op].write ? ops[data_op].data : pixel_random.next();
-        end
-        address_op = address_op >= 0 && address_op + 1 < ops.size() ? address_op + 1 : -1;
-        drive_address(address_op >= 0 ? ops[address_op] : idle_op, address_op >= 0);
+        address_op = address_op + 1 < ops.size() ? address_op + 1 : -1;
+        drive = 1'b1;
       end
     end
+    ahb_sel = 1'b0;
+    ahb_trans = 2'b00;
   endtask
 
   function automatic ahb_op_t op(bit write, logic [11:0] address, logic [31:0] data = '0, logic [2:0] size = 3'd2);
@@ -1314,7 +1377,7 @@ module bulbul_hr_tb;
 
   initial begin : bus_master
     forever begin
-      @(posedge clk_fab);
+      @(negedge clk_fab);
       if (bus_requests > bus_served) begin
         if (bus_reset_cycles > 0) begin
           fabric_reset(bus_reset_cycles);
@@ -1438,43 +1501,49 @@ module bulbul_hr_tb;
 
   // resets
 
+  // the pin rises between edges n and n + 1, the synchronizer releases after edge n + 2, and the
+  // first beat taken is the one registered at edge n + 3
   task automatic release_pixel_reset();
-    longint release_cycle;
-    @(posedge clk_pix);
-    release_cycle = cycle;
-    #(pix_period / 2.0);
+    @(negedge clk_pix);
+    #(pix_period / 4.0);
     rst_pix_n = 1'b1;
     pix_in_reset = 1'b0;
-    pix_accept_from = release_cycle + 2;
+    pix_accept_from = cycle + 2;
+  endtask
+
+  task automatic assert_pixel_reset();
+    @(negedge clk_pix);
+    #(pix_period / 4.0);
+    rst_pix_n = 1'b0;
+    enter_pixel_reset();
   endtask
 
   task automatic pixel_reset(int cycles);
-    @(posedge clk_pix);
-    #(pix_period / 2.0);
-    rst_pix_n = 1'b0;
-    enter_pixel_reset();
+    assert_pixel_reset();
     repeat (cycles) @(posedge clk_pix);
     release_pixel_reset();
   endtask
 
-  // returns at the rising edge of clk_fab that releases the reset
+  // returns at the falling edge of clk_fab that releases the reset, so that a transfer can start there
   task automatic fabric_reset(int cycles);
-    @(posedge clk_fab);
+    @(negedge clk_fab);
     #(fab_period / 4.0);
     rst_fab_n = 1'b0;
     enter_fabric_reset();
     repeat (cycles) @(posedge clk_fab);
-    rst_fab_n <= 1'b1;
+    @(negedge clk_fab);
+    rst_fab_n = 1'b1;
   endtask
 
   task automatic start_up(hr_settings_t settings, bit commit_now = 1'b1);
     logic [31:0] id;
     repeat (8) @(posedge clk_pix);
     monitor_on = 1'b1;
-    @(posedge clk_fab);
-    rst_fab_n <= 1'b1;
+    @(negedge clk_fab);
+    rst_fab_n = 1'b1;
     repeat (3) @(posedge clk_fab);
     release_pixel_reset();
+    repeat (10) @(posedge clk_fab);
     read_register(ADDRESS_ID, id);
     if (id !== ID_BASE && id !== (ID_BASE | 32'h1)) begin
       fail($sformatf("ID reads 0x%08h", id));
@@ -1516,7 +1585,7 @@ module bulbul_hr_tb;
       end
       frame = frames[id];
       foreach (frame.lines[line]) begin
-        if (frame.lines[line].residency != RESIDENT) begin
+        if (frame.lines[line].in_frame && frame.lines[line].residency != RESIDENT) begin
           missing++;
         end
       end
@@ -1525,6 +1594,12 @@ module bulbul_hr_tb;
       fail($sformatf("%s: %0d lines of frames %0d to %0d were not resident", where, missing, first_frame, last_frame));
     end
   endfunction
+
+  // new settings early in the blanking, so that the next sof is well clear of the crossing
+  task automatic between_frames(hr_settings_t settings);
+    configure(settings);
+    idle_pixels(FRAME_BLANKING);
+  endtask
 
   task automatic drain();
     idle_pixels(LATENCY + 20);
@@ -1572,10 +1647,11 @@ module bulbul_hr_tb;
     plan.occ_mode = OCC_RANDOM;
     plan.vector_mode = VECTORS_SMALL;
     plan.side_mode = SIDE_PIXEL;
+    plan.blank_after = 100;
     for (int k = 0; k < 4; k++) begin
       send(plan);
       if (k < 3) begin
-        configure(settings_with(phases[k + 1], 16));
+        between_frames(settings_with(phases[k + 1], 16));
       end
     end
     drain();
@@ -1598,12 +1674,11 @@ module bulbul_hr_tb;
     plan.occ_mode = OCC_EDGES;
     plan.vector_mode = VECTORS_EXTREME;
     plan.side_mode = SIDE_PIXEL;
+    plan.blank_after = 100;
     send(plan);
-    settings = settings_with(255, 20);
-    configure(settings);
+    between_frames(settings_with(255, 20));
     send(plan);
-    settings = settings_with(1, 20);
-    configure(settings);
+    between_frames(settings_with(1, 20));
     send(plan);
     drain();
     require_resident(0, 2, "edges");
@@ -1633,10 +1708,11 @@ module bulbul_hr_tb;
     plan.vector_mode = VECTORS_RANDOM;
     plan.side_mode = SIDE_PIXEL;
     plan.lines = 12;
+    plan.blank_after = 100;
     for (int k = 0; k < 4; k++) begin
       send(plan);
       if (k < 3) begin
-        configure(settings[k + 1]);
+        between_frames(settings[k + 1]);
       end
     end
     drain();
@@ -1737,10 +1813,7 @@ module bulbul_hr_tb;
     // STATUS: PIX_RESET is set while the pixel domain is in reset, and set wins over a clear
     write_register(ADDRESS_STATUS, 32'h6);
     expect_register(ADDRESS_STATUS, 32'h0, "STATUS after a clear");
-    @(posedge clk_pix);
-    #(pix_period / 2.0);
-    rst_pix_n = 1'b0;
-    enter_pixel_reset();
+    assert_pixel_reset();
     wait_pixel_status(1'b1);
     write_register(ADDRESS_STATUS, 32'h2);
     expect_register(ADDRESS_STATUS, 32'h3, "STATUS, clear during reset");
@@ -1800,7 +1873,6 @@ module bulbul_hr_tb;
     end
 
     // a pending COMMIT is cancelled by a pixel reset
-    wait_not_busy();
     write_register(ADDRESS_STATUS, 32'h6);
     configure(programmed);
     read_register(ADDRESS_COMMIT, data);
@@ -1823,8 +1895,7 @@ module bulbul_hr_tb;
     end
 
     // a new COMMIT restores the programmed settings
-    configure(programmed);
-    wait_not_busy();
+    between_frames(programmed);
     frame_before = next_frame_id;
     send(plan);
     send(plan);
@@ -1857,11 +1928,11 @@ module bulbul_hr_tb;
       send(plan);
       begin
         wait (lines_done == 4);
-        bus('{op(1'b1, ADDRESS_PHASE, 32'h33), op(1'b0, ADDRESS_PHASE), op(1'b0, ADDRESS_CTRL),
+        bus('{op(1'b1, ADDRESS_PHASE, 32'h33), op(1'b0, ADDRESS_WEIGHT), op(1'b0, ADDRESS_CTRL),
               op(1'b0, ADDRESS_HEIGHT), op(1'b0, ADDRESS_WEIGHT), op(1'b0, ADDRESS_COMMIT),
-              op(1'b0, ADDRESS_STATUS)}, results, 5);
-        if (results[0].error || results[1].data !== 32'h33) begin
-          fail($sformatf("write in the first cycle after the fabric reset: PHASE reads 0x%08h", results[1].data));
+              op(1'b0, ADDRESS_STATUS), op(1'b0, ADDRESS_PHASE)}, results, 5);
+        if (results[0].error || results[7].data !== 32'h33) begin
+          fail($sformatf("write in the first cycle after the fabric reset: PHASE reads 0x%08h", results[7].data));
         end
         if (results[2].data !== 32'h1 || results[3].data !== 32'h438 || results[4].data !== 32'h468
             || results[5].data !== 32'h0 || results[6].data !== 32'h0) begin
@@ -1892,8 +1963,7 @@ module bulbul_hr_tb;
       fail("bench: the dropped COMMIT reached a frame");
     end
     check_counters("fabreset");
-    configure(later);
-    wait_not_busy();
+    between_frames(later);
     frame_before = next_frame_id;
     send(plan);
     drain();
@@ -2042,7 +2112,7 @@ module bulbul_hr_tb;
     queue_frame(plan);
     for (int k = 0; k < 6; k++) begin
       stage(k % 2 == 0 ? one : two);
-      wait (pix_frame == 1 + k && lines_done == 15 && column == COLUMNS - 16 + shifts[k]);
+      wait (pix_frame == 2 + k && lines_done == 15 && column == COLUMNS - 16 + shifts[k]);
       commit();
     end
     wait_frames();
