@@ -2104,7 +2104,7 @@ module bulbul_hr_tb;
     end
 
     // a COMMIT that meets the sof, at several small offsets around the crossing time
-    shifts = '{-6, -3, 0, 2, 4, 7};
+    shifts = '{-3, -1, 1, 3, 5, 7};
     for (int k = 0; k < 6; k++) begin
       queue_frame(plan);
     end
@@ -2112,7 +2112,7 @@ module bulbul_hr_tb;
     queue_frame(plan);
     for (int k = 0; k < 6; k++) begin
       stage(k % 2 == 0 ? one : two);
-      wait (pix_frame == 2 + k && lines_done == 15 && column == COLUMNS - 16 + shifts[k]);
+      wait (pix_frame == 2 + k && lines_done == 15 && column == COLUMNS - 8 + shifts[k]);
       commit();
     end
     wait_frames();
@@ -2146,6 +2146,26 @@ module bulbul_hr_tb;
       $display("FIGURE latency_cycles %0d", measured_latency);
     end
     $display("NOTE %0d output pixels checked", outputs_checked);
+    foreach (frames[id]) begin
+      int open_lines;
+      int decided_lines;
+      open_lines = 0;
+      decided_lines = 0;
+      foreach (frames[id].lines[key]) begin
+        if (frames[id].lines[key].residency == UNCERTAIN) begin
+          if (frames[id].lines[key].choice == OPEN) begin
+            open_lines++;
+          end else begin
+            decided_lines++;
+          end
+        end
+      end
+      if (frames[id].alternatives == 2 || open_lines + decided_lines > 0) begin
+        $display("NOTE frame %0d: settings %s, %0d close lines decided by their pixels, %0d left open", id,
+                 frames[id].alternatives == 1 ? "certain" : frames[id].chosen < 0 ? "left open" :
+                 frames[id].chosen == 0 ? "of the frame before" : "of the late COMMIT", decided_lines, open_lines);
+      end
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
