@@ -1489,6 +1489,8 @@ module bulbul_hr_tb;
     read_register(ADDRESS_COUNT2, count[2]);
     high = '{framing_high, dropped_count, refill_errors[0], refill_errors[1], underrun_high};
     got = '{int'(count[0][15:0]), int'(count[0][31:16]), int'(count[1][15:0]), int'(count[1][31:16]), int'(count[2][15:0])};
+    $display("NOTE %s: FRAMING %0d, DROPPED %0d, RF_PREV_ERRORS %0d, RF_NEXT_ERRORS %0d, UNDERRUN %0d", where, got[0],
+             got[1], got[2], got[3], got[4]);
     for (int k = 0; k < 5; k++) begin
       if (got[k] < low[k] || got[k] > high[k]) begin
         fail($sformatf("%s: %s reads %0d, expected %0d to %0d", where, names[k], got[k], low[k], high[k]));
