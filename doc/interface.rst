@@ -307,7 +307,9 @@ Each stream is in one of three relations to the pixel stream's frame.
      - The stream is still in a frame that the pixel stream has left. Every
        word is taken, and the next ``sof`` makes the stream matched.
 
-A pixel ``sof`` makes a stream that is not ahead behind. After a reset a
+A hold applies behind the port's two-word buffer, so a held stream may have
+taken up to two words beyond the rule, which wait in the buffer until the rule
+allows them. A pixel ``sof`` makes a stream that is not ahead behind. After a reset a
 stream is behind. Its first ``sof`` makes it matched when the pixel stream has
 had a ``sof`` since the reset, and ahead when it has not. A stream is also
 held while the write-buffer entry of its next word's bank is full.

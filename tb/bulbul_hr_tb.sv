@@ -363,12 +363,13 @@ module bulbul_hr_tb;
 
   // pixel stream model
 
-  // a stream that took its next sof word while still matched becomes ahead only when the frame ends
+  // A stream that took its next sof word while still matched becomes ahead only when the frame ends. The port's
+  // two-word buffer may take the sof word and one more before the hold applies, never a third.
   function automatic void frame_finished(longint finished_cycle);
     pix_finished = 1'b1;
     for (int stream = 0; stream < 2; stream++) begin
       if (alignment[stream] == MATCHED && ahead_picture[stream] != null) begin
-        if (!early_reported[stream]) begin
+        if (!early_reported[stream] && early_words[stream] > 2) begin
           fail($sformatf("refill stream %0d took its sof word %0d cycles before the pixel stream finished its frame, and %0d words in all",
                          stream, finished_cycle - early_since[stream], early_words[stream]));
           early_reported[stream] = 1'b1;
