@@ -126,6 +126,7 @@ clean:
 
 include tools/equiv.mk
 include tools/checks.mk
+include tools/sim.mk
 
 # checks that CI runs on every landing
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
