@@ -37,12 +37,25 @@ estimate_parasitics -placement
 # trees, with the kit's fanout limit of 8 at the leaves
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25
 
-# The builder gives each pair of SRAMs a branch of its own and can pad it with
-# buffers up to the registers' latency. The read path from a macro's clock to
-# its bank registers is the tight one, while the address and write inputs
-# have over 2.5 ns to spare, so the padding is taken out. Each branch's pins
-# move up past every buffer that serves that branch alone, and the buffer
-# left driving them is sized for the load.
+# SRAM clocks
+# The read path from an SRAM's clock through its 5.15 to 5.45 ns
+# clock-to-output into the bank register is the tightest of the design, and
+# the SRAMs' input hold of up to 1.05 ns asks for delay on every address and
+# data bit, while those inputs have over 2.5 ns of setup to spare. So each
+# SRAM branch is clocked about 0.6 ns ahead of the registers. Buffers that
+# pad a branch alone are taken out, the branch's own buffer is sized for its
+# two macros, and it is fed from the first net up the tree that is early
+# enough, through one added buffer for each such net so that the registers
+# on it see no extra load.
+set sram_advance 0.6
+set feeder_delay 0.3
+
+proc late_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene func_slow -digits 4 $pin]
+    regexp {\(clk_pix \^\) r [-0-9.]+:([-0-9.]+)} $text -> late
+    return $late
+}
+
 set block [ord::get_db_block]
 set branches {}
 foreach inst [$block getInsts] {
@@ -50,7 +63,9 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm A_CLK] getNet]
     if {$net ni $branches} { lappend branches $net }
 }
+
 set removed 0
+set branch_nets {}
 foreach net $branches {
     while {1} {
         set buffer [[$net getFirstOutput] getInst]
@@ -71,8 +86,63 @@ foreach net $branches {
         incr removed
     }
     [[$net getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    lappend branch_nets $net
 }
-puts "cts: [llength $branches] sram branches, $removed padding buffers taken out"
+estimate_parasitics -placement
+
+set feeders {}
+set feeder_count 0
+foreach net $branch_nets {
+    set branch_buffer [[$net getFirstOutput] getInst]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set sram_clock [[$iterm getInst] getName]/A_CLK }
+    }
+    set before [late_arrival [get_pins $sram_clock]]
+    set goal [expr {$before - $sram_advance - $feeder_delay}]
+
+    # a feeder takes at most 8 branches, and a net of the tree at most 8 loads
+    set upper [[$branch_buffer findITerm A] getNet]
+    set chosen ""
+    while {[set driver [$upper getFirstOutput]] ne "NULL"} {
+        set driver_inst [$driver getInst]
+        set at [late_arrival [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]]
+        set feeder_net ""
+        if {[dict exists $feeders [$upper getName]]} {
+            set feeder_net [dict get $feeders [$upper getName]]
+            if {[llength [$feeder_net getITerms]] > 8} { set feeder_net "" }
+        }
+        if {$at <= $goal && ($feeder_net ne "" || [llength [$upper getITerms]] <= 8)} {
+            set chosen $upper
+            break
+        }
+        set input [$driver_inst findITerm A]
+        if {$input eq "NULL"} { break }
+        set upper [$input getNet]
+    }
+    if {$chosen eq ""} {
+        puts "cts: [$branch_buffer getName] stays at $before ns"
+        continue
+    }
+
+    if {$feeder_net eq ""} {
+        set index $feeder_count
+        incr feeder_count
+        set feeder [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_buffer_$index]
+        $feeder setLocation {*}[[[$chosen getFirstOutput] getInst] getLocation]
+        $feeder setPlacementStatus PLACED
+        set feeder_net [odb::dbNet_create $block sram_clock_$index]
+        $feeder_net setSigType CLOCK
+        [$feeder findITerm A] connect $chosen
+        [$feeder findITerm X] connect $feeder_net
+        dict set feeders [$chosen getName] $feeder_net
+    }
+    set input [$branch_buffer findITerm A]
+    $input disconnect
+    $input connect $feeder_net
+    estimate_parasitics -placement
+    puts "cts: [$branch_buffer getName] from $before ns to [late_arrival [get_pins $sram_clock]] ns under [$chosen getName]"
+}
+puts "cts: [llength $branches] sram branches, $removed padding buffers taken out, $feeder_count feeder buffers"
 
 # port budgets now follow the tree
 set ::clock_tree_built 1
@@ -134,12 +204,13 @@ report_slack tree
 # The hold margin of 0.1 ns is what the SRAM inputs need to keep hold once
 # the wires are extracted. Hold repair puts delay cells on the long
 # write-data wires in the channels, which then reach the SRAM inputs above
-# their 0.6 ns slew limit, so slew is repaired after it and hold is padded
-# once more without downsizing.
+# their 0.6 ns slew limit, so slew is repaired after it, hold is padded once
+# more without downsizing, and the slew of those few cells is repaired last.
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 repair_design -slew_margin 20
 repair_timing -hold -hold_margin 0.1 -skip_size_down
+repair_design
 detailed_placement
 check_placement -verbose
 
