@@ -112,7 +112,7 @@ decided something.
      - not run
      - not run
      - not kept
-   * - clock trees, seed 1
+   * - clock trees, SRAMs in the register tree
      - 148a59f
      - cts
      - 0.289 / 1.614
@@ -121,7 +121,7 @@ decided something.
      - not run
      - not run
      - 1.801
-   * - first global route on the trees
+   * - same, global route
      - 148a59f
      - global route
      - not timed
@@ -130,6 +130,24 @@ decided something.
      - 66,770
      - not run
      - 1.801
+   * - clock trees, SRAMs 0.65 ns ahead
+     - 148a59f
+     - cts
+     - 0.396 / 1.753
+     - 0.00
+     - 0.057
+     - not run
+     - not run
+     - 1.784
+   * - same, global route
+     - 148a59f
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 60,020
+     - not run
+     - 1.784
    * - RTL timing fixes, seed 1
      - b550c3c
      - place

@@ -25,47 +25,47 @@ counted apart from the registers.
    * - clk_pix
      - slow
      - 18,296 registers
-     - 1.329
-     - 1.596
-     - 1.435
-     - 0.267
+     - 1.334
+     - 1.575
+     - 1.454
+     - 0.241
    * - clk_pix
      - slow
      - 22 SRAMs
-     - 1.195
-     - 1.397
-     - 1.268
-     - 0.202
+     - 0.644
+     - 0.922
+     - 0.804
+     - 0.278
    * - clk_pix
      - fast
      - 18,296 registers
-     - 0.579
-     - 0.712
-     - 0.624
-     - 0.133
+     - 0.584
+     - 0.698
+     - 0.633
+     - 0.114
    * - clk_pix
      - fast
      - 22 SRAMs
-     - 0.524
-     - 0.621
-     - 0.555
-     - 0.097
+     - 0.288
+     - 0.417
+     - 0.359
+     - 0.129
    * - clk_fab
      - slow
      - 197 registers
-     - 0.568
-     - 0.572
+     - 0.569
+     - 0.573
      - 0.570
      - 0.004
    * - clk_fab
      - fast
      - 197 registers
-     - 0.276
-     - 0.281
+     - 0.277
+     - 0.282
      - 0.279
      - 0.005
 
-Every register lies within 0.17 ns of its clock's mean at the slow corner,
+Every register lies within 0.13 ns of its clock's mean at the slow corner,
 inside the 0.3 ns that sign-off allows at ports. The slowest edge at a
 register's clock pin is 125 ps with the typical library, against a limit of
 150 ps.
@@ -74,23 +74,55 @@ SRAM clocks
 -----------
 
 The read path from an SRAM's clock to its bank register has 5.15 to 5.45 ns
-of clock-to-output in it, while the address and write inputs have over
-2.5 ns to spare, so the macros should be clocked a little ahead of the
-registers. The tree builder puts each pair of SRAMs on a branch of its own
-and can pad that branch up to the registers' latency. On the placement before
-the read registers were held in the channels it did so, and some banks were
-clocked after their own bank registers::
+of clock-to-output in it, and the SRAM inputs hold for up to 1.05 ns at the
+slow corner, so every address and data bit needs delay. The address and
+write inputs have over 2.5 ns of setup to spare. The macros are therefore
+clocked ahead of the registers.
+
+The tree builder puts each pair of SRAMs on a branch of its own and can pad
+that branch up to the registers' latency. On the placement before the read
+registers were held in the channels it did so, and some banks were clocked
+after their own bank registers::
 
     u_linebuf_next.u_bank_0.u_macro/A_CLK     1.481   (late)
     u_linebuf_next.bank_q[36]/CLK              1.389   (early)
     slack                                      0.207
 
-The clock tree stage now takes out every buffer that serves one SRAM branch
-alone and drives the pins with sg13g2_buf_8. On that placement it removed 10
-buffers and the read slack of the 22 macros went from 0.19 to 0.48 ns up to
-0.33 to 0.72 ns, with the worst setup of the design from 0.195 to 0.330 ns.
-On da71917 no branch was padded, and the SRAMs are 0.17 ns ahead of the
-registers' mean at the slow corner.
+The clock tree stage first takes out every buffer that serves one branch
+alone and drives the pair with sg13g2_buf_8. On that placement this removed
+10 buffers and took the read slack of the 22 macros from 0.19 to 0.48 ns up
+to 0.33 to 0.72 ns. Then each branch buffer is fed from the first net up the
+tree whose driver switches 0.9 ns before the branch did (0.6 ns of advance
+and 0.3 ns for the added buffers), through an sg13g2_buf_16 placed at that
+net's driver, so that the registers on the net see one more pin and no long
+wire. A feeder takes at most 8 branches. On da71917 the 12 branches moved
+under 3 nets through 4 feeders, and the SRAMs now lead the registers' mean
+by 0.65 ns at the slow corner and 0.27 ns at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - On da71917
+     - SRAMs in the tree
+     - SRAMs 0.65 ns ahead
+   * - hold failing after the tree, func slow
+     - 1,276 endpoints, -0.756 ns
+     - 202 endpoints, -0.252 ns
+   * - setup after repair, clk_pix
+     - 0.289 ns
+     - 0.584 ns
+   * - SRAM read paths after repair
+     - not measured
+     - 0.833 to 1.146 ns
+   * - SRAM address and write setup
+     - not measured
+     - 2.586 ns at least
+   * - hold buffers
+     - 5,222
+     - 4,429
+   * - standard-cell area
+     - 1.801 mm2
+     - 1.784 mm2
 
 Repair
 ------
@@ -109,35 +141,40 @@ The hold margin is 0.1 ns.
      - Hold after tree (ns)
      - Hold repaired (ns)
    * - func, slow
-     - -1.373 (337 endpoints)
-     - 0.289
-     - -0.756 (1,276 endpoints)
-     - 0.187
+     - -1.367 (342 endpoints)
+     - 0.396
+     - -0.252 (202 endpoints)
+     - 0.173
    * - func, fast
      - 1.677
-     - 1.582
-     - -0.342 (1,299 endpoints)
-     - 0.100
+     - 1.619
+     - -0.118 (249 endpoints)
+     - 0.057
    * - shift, slow
-     - 25.277
-     - 24.000
-     - -0.757 (1,327 endpoints)
-     - 0.187
+     - 25.274
+     - 23.511
+     - -0.512 (263 endpoints)
+     - 0.173
    * - shift, fast
-     - 27.853
-     - 27.272
-     - -0.342 (1,367 endpoints)
-     - 0.100
+     - 27.851
+     - 27.111
+     - -0.242 (317 endpoints)
+     - 0.057
 
-Hold repair added 5,222 buffers, most of them on the SRAM write data and
-address. On the placement of c8887bc its delay cells on the long wires in the
-channels left about 90 SRAM data and address inputs above their 0.6 ns slew
-limit (up to 1.33 ns), so
-slew is now repaired after the first hold pass with a 20% margin, and a
-second hold pass pads without downsizing. One input is still over the limit,
-``u_linebuf_prev.u_bank_3.u_macro/A_DIN[4]`` at 0.62 ns, and is left to the
-repair on the global routes. The standard-cell area is 1.801 mm2 after
-repair. The stage took 3 minutes on four threads.
+The worst setup at the slow corner is now the recovery of the pixel reset
+(0.396 ns), and clk_fab has 1.753 ns. Most hold buffers serve the margin
+between 0.05 and 0.1 ns: with a margin of 0.05 ns the same schedule took 952,
+but left SRAM inputs at 0.02 ns of hold at the fast corner.
+
+Hold repair puts delay cells on the long write-data wires in the channels.
+On the placement of c8887bc they left about 90 SRAM data and address inputs
+above their 0.6 ns slew limit (up to 1.33 ns). Slew is now repaired after
+the first hold pass with a 20% margin, hold is padded again without
+downsizing, and a last slew repair clears the 19 inputs (up to 0.65 ns) that
+the second pass left. That last step lowers the hold slack of two SRAM data
+inputs of ``u_linebuf_prev`` to 0.057 and 0.064 ns at the fast corner, which
+the repair on the global routes pads again. The standard-cell area is
+1.784 mm2 after repair, and the stage took 3 minutes on four threads.
 
 All figures are on estimated wires. The tree's own skew report reads about
 1.5 ns on clk_pix because it counts the clock gates, which are reached

@@ -8,16 +8,18 @@ layer adjustments of the flow's settings (0.65 on Metal2, 0.5 on Metal3 and
 not started::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    Metal2          305810        173853           56.85%             0 / 10 / 13945
-    Metal3          529264        378749           71.56%            11 /  0 / 33072
-    Metal4          868480        389509           44.85%             0 /  3 / 7383
-    Metal5         1282627        613808           47.86%             5 /  0 / 12370
-    Total          2986181       1555919           52.10%            16 / 13 / 66770
+    Metal2          305810        168114           54.97%             0 / 10 / 10850
+    Metal3          529264        370608           70.02%            11 /  0 / 31233
+    Metal4          868480        381726           43.95%             0 /  3 / 6067
+    Metal5         1282627        601558           46.90%             5 /  0 / 11870
+    Total          2986181       1522006           50.97%            16 / 13 / 60020
 
-7.5% of the die asks for more than the tracks hold, 224% at worst at
-(677, 1296) um, which is the east end of the channel between
-``u_linebuf_prev.u_bank_4`` and ``u_bank_5``. The overflow of the congestion
-report, summed by region of the floorplan:
+6.7% of the die asks for more than the tracks hold, 217% at worst at
+(763, 1296) um, over the east end of ``u_linebuf_prev.u_bank_4`` next to
+the channel that it shares with ``u_bank_5``. With the SRAMs still inside the
+register tree, and 800 more hold buffers, the same route had 66,770 tracks
+of overflow and 7.5% of the die over. The overflow of the congestion report,
+summed by region of the floorplan:
 
 .. list-table::
    :header-rows: 1
@@ -26,37 +28,37 @@ report, summed by region of the floorplan:
      - Overflow (tracks)
      - Share
    * - west column, east half of the pair channels
-     - 32,888
-     - 51%
+     - 32,561
+     - 55%
    * - west column, west half
-     - 1,625
+     - 1,895
      - 3%
    * - south leg, pairs and channels
-     - 9,936
-     - 15%
+     - 9,595
+     - 16%
    * - band north of the south leg
-     - 6,295
-     - 10%
-   * - gap between the south columns
-     - 5,620
+     - 5,248
      - 9%
-   * - west gap
-     - 4,261
-     - 7%
-   * - band east of the west column
-     - 4,099
+   * - gap between the south columns
+     - 3,530
      - 6%
+   * - west gap
+     - 2,887
+     - 5%
+   * - band east of the west column
+     - 4,013
+     - 7%
 
-Two thirds of the overflow is horizontal, in the channels, where the read
+Nearly three quarters of the overflow is horizontal, in the channels, where the read
 words (``bank_q``), clock nets and the write data run east along Metal3 and Metal5 and all leave through the
 channel's east end. The nets named most often in the crowded gcells are
 ``u_linebuf_next.bank_q`` and ``u_linebuf_prev.bank_q``, then clock nets,
 ``u_runbuf`` run bits and ``u_refill_next.write_data``.
 
-The layer adjustments are not the cause. On the same placement, Metal3 at
-0.15 in place of 0.5 halves the summed overflow (34,879 against 64,823
-tracks) and a flat 0.3 leaves 62,685, but in both 8 to 9% of the die is
-still over its tracks. The channels need room, or fewer wires leaving them
+The layer adjustments are not the cause. On the same placement with the
+earlier trees, Metal3 at 0.15 in place of 0.5 halved the summed overflow
+(34,879 against 64,823 tracks) and a flat 0.3 left 62,685, but in both 8 to
+9% of the die was still over its tracks. The channels need room, or fewer wires leaving them
 at one end, before the route can close. That is a floorplan and placement
 change and is not made here.
 
