@@ -6,7 +6,7 @@ and were given only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and reported only the faults that they
 could show with a failing case. Rows 1 to 9 come from that review and rows 10
 to 15 from a second review of the corrected plan. The plan was fixed for each
-of them. A row whose test or run does not exist yet is marked as still open.
+of them. A row whose test or run does not pass yet is marked as still open.
 
 The reviewers recomputed and found sound the SRAM areas, the read-path margin
 with the bank register next to the pins, the bank interleave and slot reuse,
@@ -33,7 +33,7 @@ the registered ports and the scan chain capacity. These figures are derived in
      - The output column's parity selects Cb or Cr from the fetched pixel's
        own pair. The chroma sum compares like samples, and each candidate's
        chroma travels with its luma through the sort.
-     - bench run ``phases``, still open
+     - bench run ``phases``
    * - 2
      - Line 0 with a vertical offset of −1 read the slot holding line 1,079
        of the old frame. Column 991 with an offset of +32 needed columns
@@ -43,7 +43,7 @@ the registered ports and the scan chain capacity. These figures are derived in
      - Lines are clamped to the frame and columns to 0 to 1,023, repeating
        the edge pixel. Residency counts only lines inside the frame. A
        neighbour outside the slice is replaced by the block itself.
-     - bench run ``edges``, still open
+     - bench run ``edges``
    * - 3
      - With ``N_CAND`` from 4 to 6 the list kept the block, its neighbours
        and the blocks above, so the previous field's vector, usually the
@@ -53,7 +53,7 @@ the registered ports and the scan chain capacity. These figures are derived in
        previous-field above, above-left and above-right, cut from the end.
        Eight fetch slots are kept at any ``N_CAND``.
      - bench run ``candidates`` and the bench built with ``N_CAND`` = 4
-       (``make sim-ncand4``) at the same latency, still open
+       (``make sim-ncand4``) at the same latency
    * - 4
      - A COMMIT is pending and ``rst_pix_n`` is pulsed. The fabric toggle
        kept its value while the pixel side's record was reset, so the
@@ -64,7 +64,7 @@ the registered ports and the scan chain capacity. These figures are derived in
        domains' resets, the other one through a synchronizer. The hold
        register is frozen while a request is outstanding, a second COMMIT is
        refused, and a cancelled request sets CANCELLED.
-     - bench runs ``pixreset`` and ``fabreset``, still open
+     - bench runs ``pixreset`` and ``fabreset``
    * - 5
      - ``rst_fab_n`` rises and the master starts a write at once. A two-flop
        reset synchronizer kept the slave in reset through the data phase, so
@@ -73,8 +73,8 @@ the registered ports and the scan chain capacity. These figures are derived in
      - ``rst_fab_n`` is released synchronously to ``clk_fab`` by the system,
        and the AHB front end uses it directly with recovery and removal
        timed.
-     - bench run ``fabreset`` and the recovery and removal checks at
-       sign-off, still open
+     - bench run ``fabreset``; the recovery and removal checks at sign-off
+       are still open (no routed layout yet)
    * - 6
      - A dropped beat carrying end-of-line left the line count one behind for
        the rest of the frame. A pixel reset in mid-refill restarted the word
@@ -85,7 +85,7 @@ the registered ports and the scan chain capacity. These figures are derived in
        them at its start of frame. After a reset or a framing error, pixels
        pass through and refill words are discarded until the next start of
        frame.
-     - bench runs ``framing`` and ``pixreset``, still open
+     - bench runs ``framing`` and ``pixreset``
    * - 7
      - A 50 um channel between two banks has about 238 east-west tracks on
        Metal3 and Metal5. With the lane selection at the banks it had to
@@ -94,11 +94,15 @@ the registered ports and the scan chain capacity. These figures are derived in
        change row.
      - high
      - A channel serves one bank on each side and carries only the
-       registered read words, the refill word, addresses and strobes (212
-       wires in 65 um). Lane selection is done in the open band. South-leg
-       channels open into north-south gaps.
-     - first global route, with its overflow and congestion map in the run
-       record, still open
+       registered read words, the refill word, addresses and strobes. Lane
+       selection is done in the open band. South-leg channels open into
+       north-south gaps. The first placements measured 280 wires a channel,
+       so channels were widened to 98 um. The first global route still
+       overflowed, two thirds of it in the channels, so banks p and p + 5 of
+       a frame now share a channel and their read words are merged there,
+       since a fetch never reads both (one word a pair leaves the channel).
+     - global route in the run records (runs/); still open, the route
+       overflows
    * - 8
      - At the low cell estimate, 63% asked for ``H`` of about 1.96 mm while
        the planned stack of pairs alone was about 2.01 mm tall. A die of 4.5
@@ -108,8 +112,9 @@ the registered ports and the scan chain capacity. These figures are derived in
        revision and the one that the SRAM arrangement needs, both computed
        from the netlist, within 7 mm2. A shortfall against 63% is reported
        with its cause.
-     - utilization in the floorplan and scan check on the placed design,
-       base and final, still open until the full RTL is placed
+     - utilization in the floorplan and scan check on the placed design:
+       54% for the base, short of 63% because the channels and gaps that
+       routing needs set the outline; the final revision is not placed yet
    * - 9
      - A refusal decided from ``ahb_wdata`` in the data phase had
        10.0 − 0.3 − 5.0 − 5.0 = −0.3 ns before any logic.
@@ -117,8 +122,8 @@ the registered ports and the scan chain capacity. These figures are derived in
      - COMMIT has an address of its own, and the refusal is decided in the
        address phase from the address, BUSY and the synchronized
        PIX_IN_RESET.
-     - bench run ``registers`` (ERROR in two cycles) and the timing of
-       ``ahb_resp`` at sign-off, still open
+     - bench run ``registers`` (ERROR in two cycles); the timing of
+       ``ahb_resp`` at sign-off is still open
    * - 10
      - A refill stream starts one frame early or late and stays out of step
        with the pixel stream. Every frame is then processed against lines of
@@ -127,15 +132,17 @@ the registered ports and the scan chain capacity. These figures are derived in
      - Each stream is matched, ahead or behind relative to the pixel
        stream's frame (:doc:`interface`, section Frame alignment), and a
        line is resident only while both streams are matched.
-     - bench run ``align``, still open
+     - bench run ``align``
    * - 11
      - Frames follow without blanking and a COMMIT is taken at the boundary.
        The new phase and weights reach the last pixels of the previous
        frame, which are still in the pipeline.
      - medium
-     - Every stage takes a frame's settings when that frame's start-of-frame
-       pixel reaches it, so each pixel uses the settings of its own frame.
-     - bench run ``settings``, still open
+     - The settings are taken when the frame's start-of-frame beat is
+       registered and travel with each pixel to the stages that use them, so
+       each pixel uses the settings of its own frame, also when a framing
+       error and a new start of frame follow within a few cycles.
+     - bench run ``settings``
    * - 12
      - A fabric reset arrives while the pixel side copies the snapshot. The
        hold register is cleared during the copy, and the frame starts with a
@@ -143,7 +150,7 @@ the registered ports and the scan chain capacity. These figures are derived in
      - high
      - The hold register has no reset and changes only at an accepted
        COMMIT. The counter-return register is built the same way.
-     - bench run ``fabreset``, still open
+     - bench run ``fabreset``
    * - 13
      - One PIX_RESET bit both reported a past pixel reset and refused
        COMMIT. As a sticky bit it refused every COMMIT after a reset until
@@ -153,7 +160,7 @@ the registered ports and the scan chain capacity. These figures are derived in
      - A COMMIT is refused from the live PIX_IN_RESET, and a separate sticky
        PIX_RESET reports the reset. The snapshot returns to its reset values
        at a pixel reset.
-     - bench runs ``pixreset`` and ``registers``, still open
+     - bench runs ``pixreset`` and ``registers``
    * - 14
      - HEIGHT is set below 1,080. Line reads were clamped to line 1,079, past
        the frame's last line, and residency was counted against 1,080, so
@@ -161,11 +168,11 @@ the registered ports and the scan chain capacity. These figures are derived in
      - medium
      - Line reads are clamped to HEIGHT − 1, and residency is counted against
        HEIGHT.
-     - bench run ``edges``, still open
+     - bench run ``edges``
    * - 15
      - A short line was legal. When the next line followed at once, the last
        block's fetch slots collided with the first fetches of the next line.
      - high
      - Every line other than exactly 1,024 pixels is a framing error, and its
        incomplete block passes through.
-     - bench run ``framing``, still open
+     - bench run ``framing``
