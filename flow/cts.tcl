@@ -100,9 +100,12 @@ foreach net $branch_nets {
     set before [late_arrival [get_pins $sram_clock]]
     set goal [expr {$before - $sram_advance - $feeder_delay}]
 
-    # a feeder takes at most 8 branches, and a net of the tree at most 8 loads
+    # A feeder takes at most 8 branches, and a net of the tree at most 8
+    # loads. Where no net with room is early enough, the earliest one that
+    # still gains half the advance is taken.
     set upper [[$branch_buffer findITerm A] getNet]
     set chosen ""
+    set fallback ""
     while {[set driver [$upper getFirstOutput]] ne "NULL"} {
         set driver_inst [$driver getInst]
         set at [late_arrival [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]]
@@ -111,13 +114,20 @@ foreach net $branch_nets {
             set feeder_net [dict get $feeders [$upper getName]]
             if {[llength [$feeder_net getITerms]] > 8} { set feeder_net "" }
         }
-        if {$at <= $goal && ($feeder_net ne "" || [llength [$upper getITerms]] <= 8)} {
+        set room [expr {$feeder_net ne "" || [llength [$upper getITerms]] <= 8}]
+        if {$room && $at <= $goal} {
             set chosen $upper
             break
+        }
+        if {$room && $at <= $goal + $sram_advance / 2} {
+            set fallback [list $upper $feeder_net]
         }
         set input [$driver_inst findITerm A]
         if {$input eq "NULL"} { break }
         set upper [$input getNet]
+    }
+    if {$chosen eq "" && $fallback ne ""} {
+        lassign $fallback chosen feeder_net
     }
     if {$chosen eq ""} {
         puts "cts: [$branch_buffer getName] stays at $before ns"
