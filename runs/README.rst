@@ -148,6 +148,24 @@ decided something.
      - 60,020
      - not run
      - 1.784
+   * - clock trees, SRAMs 0.56 ns ahead
+     - 0475711
+     - cts
+     - 0.696 / 1.951
+     - 0.00
+     - 0.090
+     - not run
+     - not run
+     - 1.790
+   * - same, global route
+     - 0475711
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 66,309
+     - not run
+     - 1.790
    * - RTL timing fixes, seed 1
      - b550c3c
      - place

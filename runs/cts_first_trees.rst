@@ -124,6 +124,14 @@ by 0.65 ns at the slow corner and 0.27 ns at the fast one.
      - 1.801 mm2
      - 1.784 mm2
 
+On the netlist of 0475711, whose placement is shallower in the tree, no net
+with room switched the full 0.9 ns ahead for 9 of the 12 branches, which
+then stayed in place. A branch now takes the earliest net with room that
+gains at least half the advance. All 12 branches then moved through 2
+feeders, the SRAMs lead the registers by 0.56 ns at the slow corner (0.739
+against 1.303 ns), setup after repair went from 0.384 to 0.696 ns, and hold
+met at both corners with 3,756 hold buffers.
+
 Repair
 ------
 
