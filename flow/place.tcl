@@ -20,7 +20,6 @@ set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $i
 
 # a channel runs from the top of a mirrored macro to the bottom of the one facing it
 set held 0
-set merged 0
 set channels 0
 foreach lower $macros {
     if {[$lower getOrient] ne "MX"} { continue }
@@ -38,7 +37,6 @@ foreach lower $macros {
     odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [[$upper getBBox] yMin]
     incr channels
 
-    set read_registers {}
     foreach macro [list $lower $upper] {
         foreach iterm [$macro getITerms] {
             set net [$iterm getNet]
@@ -48,33 +46,12 @@ foreach lower $macros {
                 if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} { continue }
                 if {[[$other getMTerm] getName] ne "D" || [$inst getRegion] ne "NULL"} { continue }
                 $region addInst $inst
-                lappend read_registers $inst
                 incr held
             }
         }
     }
-
-    # The gates that merge the two banks' words take one read register of
-    # each macro, so a gate fed by two of them stays in the channel too, and
-    # one word per pair leaves it.
-    set feeds [dict create]
-    foreach register $read_registers {
-        set net [[$register findITerm Q] getNet]
-        if {$net eq "NULL"} { continue }
-        foreach other [$net getITerms] {
-            if {![$other isInputSignal]} { continue }
-            dict lappend feeds [[$other getInst] getName] [$register getName]
-        }
-    }
-    dict for {name registers} $feeds {
-        set gate [$block findInst $name]
-        if {[llength [lsort -unique $registers]] < 2 || [$gate getRegion] ne "NULL"} { continue }
-        if {[[$gate getMaster] isSequential]} { continue }
-        $region addInst $gate
-        incr merged
-    }
 }
-puts "place: $held registers and $merged merge gates held in $channels pin channels"
+puts "place: $held registers held in $channels pin channels"
 
 # global placement
 global_placement -timing_driven -density $place_density -random_seed 1
