@@ -129,18 +129,26 @@ module hr_linebuf
 
   // pair merge
   // Banks p and p + 5 share a pin channel. Four consecutive words of a line lie in four consecutive banks, so the
-  // two are never read in one cycle, and one word per pair leaves the channel.
-  logic [PAIRS-1:0] low_read;
-  logic [PAIRS-1:0] low_taken;
+  // two are never read in one cycle, and one word per pair leaves the channel. The select is registered in both
+  // polarities and in one copy per byte, so that no select net reaches more than eight merge gates.
+  logic [PAIRS-1:0]      low_read;
+  logic [PAIRS-1:0][7:0] low_taken;
+  logic [PAIRS-1:0][7:0] high_taken;
 
   always_ff @(posedge clk) begin
     low_read <= read_enable[PAIRS-1:0];
-    low_taken <= low_read;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      low_taken[pair] <= {8{low_read[pair]}};
+      high_taken[pair] <= {8{~low_read[pair]}};
+    end
   end
 
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      pair_q[pair] = low_taken[pair] ? bank_q[pair] : bank_q[pair + PAIRS];
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        pair_q[pair][bit_index] = (low_taken[pair][bit_index / 8] & bank_q[pair][bit_index])
+                                | (high_taken[pair][bit_index / 8] & bank_q[pair + PAIRS][bit_index]);
+      end
     end
   end
 
