@@ -193,6 +193,24 @@ decided something.
      - not run
      - not run
      - not kept
+   * - read words merged per channel pair, gates held in the channels
+     - 6250ed2
+     - place, global route
+     - -1.220 / 1.790
+     - -175.48
+     - -0.658
+     - 71,902
+     - not run
+     - not kept
+   * - merge gates placed freely, select per byte
+     - 9059082
+     - place
+     - 0.065 / 1.728
+     - 0.00
+     - -0.643
+     - not run
+     - not run
+     - 1.699
 
 Overflow is that of a trial global route on the placed database, in tracks.
 DRC waits for detailed routing. Records:
@@ -205,6 +223,7 @@ DRC waits for detailed routing. Records:
 - :doc:`cts_first_trees`
 - :doc:`route_first_global`
 - :doc:`rtl_timing_refill_alignment`
+- :doc:`channel_pair_merge`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.
