@@ -132,7 +132,7 @@ include tools/sim.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 8
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 CI_LAYOUT ?= place
 
 .PHONY: ci ci-function ci-layout ci-early floorplan-check
