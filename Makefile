@@ -135,7 +135,7 @@ SIGNOFF_JOBS ?= 8
 CI_CHECKS ?= lock,design,bench,mutants
 CI_LAYOUT ?= place
 
-.PHONY: ci ci-function ci-layout ci-early floorplan-check
+.PHONY: ci ci-function ci-layout ci-early floorplan-check power-sources
 
 ci: ci-function $(CI_LAYOUT) equiv ci-layout floorplan-check ci-early xcheck scan-shift
 
@@ -151,3 +151,8 @@ ci-early: $(PLACE_DIR)/$(DESIGN).odb
 
 floorplan-check: $(PLACE_DIR)/$(DESIGN).odb
 	FLOORPLAN_DEF=$(PLACE_DIR)/$(DESIGN).def $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# sign-off's feed points, from the power grid of the layout
+power-sources: $(PDN_DIR)/$(DESIGN).odb scripts/power_sources.tcl
+	SOURCES_DEF=$(PDN_DIR)/$(DESIGN).def SOURCES_FILE=signoff/$(DESIGN).power.toml \
+		$(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl

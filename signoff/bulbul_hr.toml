@@ -1,4 +1,4 @@
-include = "signoff/bulbul_hr.limits.toml"
+include = ["signoff/bulbul_hr.limits.toml", "signoff/bulbul_hr.power.toml"]
 design = "design.json"
 
 [vars]
