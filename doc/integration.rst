@@ -11,18 +11,32 @@ and at every corner for hold. Its ports and registers are specified in
 Outline
 -------
 
-The outline is a rectangle of width ``W`` and height ``H`` in the ratio 1.4:1,
-with its north-east quarter (``W/2`` × ``H/2``) left free for the
-motion-compensation block. The figures are set by the floorplan step and are
-given in the run record of the floorplan under ``runs/``. Until the full RTL
-is synthesized the plan estimates about 3.23 × 2.31 mm (estimate). The die
-area of the L stays within 7 mm2, and the outline is identical in both
-revisions.
+The block's footprint is an L, a rectangle in the ratio 1.4:1 with its
+north-east quarter left free for the motion-compensation block. The die
+rectangle that encloses it is larger than the block, and the notch belongs to
+the chip. The notch is blocked in the block on every layer from Metal1 to
+TopMetal1. The outline is identical in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - die rectangle (``W`` × ``H``)
+     - 3,175.68 × 2,268.00 um, 7.20 mm2
+   * - notch, north-east corner
+     - 1,587.84 × 1,134.00 um
+   * - inner corner of the notch, from the south-west corner
+     - (1,587.84, 1,134.00) um
+   * - footprint, the L
+     - 5.40 mm2
+   * - keep-out of cells and macros from every edge, the notch included
+     - 30.24 um
 
 The block's LEF view is the bounding rectangle. Its L shape must be given on
 the OVERLAP layer, and its routing obstructions must cover the L only, so
-that the chip's placer and router can use the notch. Standard cells and
-macros keep 30.24 um away from every edge, the notch edges included.
+that the chip's placer and router can use the notch.
 
 Pins
 ----
@@ -45,45 +59,46 @@ eastwards.
    * - notch, west
      - ``clk_pix``, ``rst_pix_n``, ``mv_*``
      - Metal3
-     - 10 um north of the inner corner
+     - y = 1,144.08, 10 um north of the inner corner
      - 1.68
    * - notch, south
      - ``ip_*``
      - Metal2
-     - 10 um east of the inner corner
+     - x = 1,597.92, 10 um east of the inner corner
      - 1.92
    * - east, below the notch
      - ``px_*``
      - Metal3
-     - 200 um south of the notch
+     - y = 934.08, 200 um south of the notch
      - 1.68
    * - south
      - ``rf_prev_*``
      - Metal2
-     - in the gap east of the west column of SRAMs
+     - x = 824.64, in the gap east of the west column of SRAMs
      - 0.96
    * - south
      - ``rf_next_*``
      - Metal2
-     - in the first gap of the south leg
+     - x = 1,860.00, in the first gap of the south leg
      - 0.96
    * - west
      - ``clk_fab``, ``rst_fab_n``, ``ahb_*``, ``scan_*``
      - Metal3
-     - at 0.6 ``H`` from the south edge
+     - y = 1,360.80, at 0.6 ``H``
      - 1.68
 
-The floorplan step writes the pin order file that goes to the neighbours with
-the hand-off views. It has one line per pin bit with the pin name, its edge,
-its layer and the centre of its shape in um from the block's south-west
-corner, in the order of the table above.
+The positions are in um from the block's south-west corner. The floorplan
+step writes the pin order file ``build/bulbul_hr/floorplan/bulbul_hr.pins``,
+which goes to the neighbours with the hand-off views. It has one line per pin
+bit (335 in all) with the pin name, its edge, its layer and the centre of its
+shape in um from the south-west corner, in the order of the table above.
 
 Supplies
 --------
 
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps. They are
-5.0 um wide, run north to south over the whole L, and repeat every 100 um for
-each net. The block routes signals on Metal1 to Metal5 and its supply on
+5.0 um wide, run north to south over the L up to the notch, and repeat every
+100 um for each net. The block routes signals on Metal1 to Metal5 and its supply on
 TopMetal1, so the chip must not route over the block below TopMetal2.
 
 The chip is assumed to run TopMetal2 straps east to west over the block, 5.0 um
@@ -101,9 +116,9 @@ supply tolerance.
    * - Figure
      - Value
    * - power at 1.2 V, 25 C, 155 MHz, every line active
-     - 194 mW
+     - 198 mW
    * - current per rail
-     - 161 mA
+     - 165 mA
    * - current through one feed at the assumed pitch
      - 1.2 mA
    * - block drop from the feeds
@@ -132,7 +147,9 @@ Clocks and resets
    * - ``rst_fab_n``
      - Active low, asserted asynchronously and released synchronously to
        ``clk_fab`` by a register on that clock, within the fabric port
-       budget. The block uses it without a synchronizer.
+       budget. The block uses it without a synchronizer. It must stay low
+       for at least four ``clk_pix`` cycles (three ``clk_fab`` cycles),
+       because the pixel side sees it through a synchronizer.
 
 The port budgets are counted from the mean clock arrival at the block's
 registers. They are listed in :doc:`plan_timing`, section Port budgets.
@@ -174,10 +191,12 @@ stream either.
 The frame-store reader drives the two refill streams. Each stream must run
 ahead of the pixel stream. Line ``l + 4`` of both frames must be in the block
 when the first beat of line ``l`` arrives, and the block takes the words of a
-line only once the pixel path has fetched the line six lines above it. This
-leaves a window of about one line period for each line of 256 words, which
-the block takes at up to 0.75 words per cycle during a line and one word per
-cycle between lines. A stream that falls behind makes the block pass lines
+line only once the pixel path has fetched the line six lines above it, up to
+two cycles later than that. This leaves a window of about one line period for
+each line of 256 words, which the block takes at up to 0.75 words per cycle
+during a line and one word per cycle between lines. ``rf_*_ready`` comes from
+a register, so a held stream may have had up to two more words taken into the
+port's buffer, where they wait until the rule allows them. A stream that falls behind makes the block pass lines
 through and count them in UNDERRUN.
 
 The next frame's lines 0 to 5 are taken only after the pixel path has

@@ -34,12 +34,12 @@ Units
      - snapshot request and acknowledge, counter return, status synchronizers
    * - Refill
      - ``hr_refill`` (``u_refill_prev``, ``u_refill_next``)
-     - skid buffer at the pins, word and line counts, frame alignment, one
+     - two-word port buffer, word and line counts, frame alignment, one
        write-buffer entry per bank
    * - Line buffer
      - ``hr_linebuf`` (``u_linebuf_prev``, ``u_linebuf_next``)
      - ten ``sram_256x64`` banks, read-over-write arbitration, bank output
-       registers
+       registers, merge of each pair's read words
    * - Candidates
      - ``hr_cand``
      - pixel port registers and framing, block vectors, two ``sram_256x32``
@@ -49,8 +49,9 @@ Units
      - phase scaling, clamps, slot schedule, bank mapping, lane selection
    * - Run buffers
      - ``hr_runbuf``
-     - a 12-pixel run per candidate and frame, double-buffered, and the
-       alignment register
+     - a 12-pixel run per candidate and frame, double-buffered, the alignment
+       register and a copy of the alignment select for each candidate and
+       frame
    * - Match
      - ``hr_match``
      - five-pixel luma difference sum and weight per candidate
@@ -148,6 +149,13 @@ other half meanwhile, and block ``b + 2`` writes the first half again from
 a gap, because every line has exactly 1,024 pixels and its last block keeps
 the same schedule.
 
+The snapshot of the settings changes in the cycle after a ``sof`` beat is
+registered, so stage 3 of the pixel path is the first to see a new frame's
+values. From there each pixel carries its frame's phase (to the candidate
+assembly) and weights (to the weight stage) with it. A COMMIT taken at a
+``sof`` that follows a framing error within a few cycles therefore never
+reaches the last pixels of the frame before.
+
 Memories
 --------
 
@@ -183,18 +191,30 @@ A frame's ten banks hold ten line slots (slot = line mod 10), which are the
 window of four lines above and below the current line and the line being
 refilled. Global word ``g = 256 × slot + word`` lies in bank ``g mod 10`` at address
 ``g div 10``. The largest ``g`` is 2,559, so the addresses run from 0 to 255
-and fill the macro exactly. Any four consecutive words of a line lie in four
-different banks, so a run is read from each frame in one cycle. A refill write
-uses a bank that the fetch leaves free in that cycle, and otherwise waits in
-its bank's entry.
+and fill the macro exactly. Four consecutive words of a line lie in four
+consecutive banks (mod 10), so a run is read from each frame in one cycle. A
+refill write uses a bank that the fetch leaves free in that cycle, and
+otherwise waits in its bank's entry.
+
+Banks ``p`` and ``p + 5`` of a frame are therefore never read in the same
+cycle. They form a pair, face each other across one pin channel, and are
+merged after their bank output registers: an AND-OR selects bank ``p``'s word
+when bank ``p`` was read two cycles earlier and bank ``p + 5``'s word
+otherwise. The select is registered once per byte and in both polarities, so
+that no select net reaches more than eight gates. The lane selection in the
+fetch then works over five pair words per frame instead of ten bank words.
 
 Read path
 ~~~~~~~~~
 
 The macro's clock-to-output delay at the slow corner is 5.15 to 5.46 ns over
 its Liberty table. That leaves too little of the cycle for logic, so each bank
-output goes straight into a register placed within 30 um of the macro pins,
-and the word crosses the block in the following cycle.
+output goes straight into a register with nothing in between, and the word
+crosses the block in the following cycle. During placement every register
+whose D pin an SRAM output drives is held in a region over its pair's pin
+channel, 1,344 registers in 11 channels (run record "Read registers in the
+pin channels"). The SRAMs are clocked ahead of these registers (see Clock
+trees).
 
 .. list-table:: Bank read at the slow corner (1.08 V, 125 C)
    :header-rows: 1
@@ -214,15 +234,14 @@ and the word crosses the block in the following cycle.
      - −0.01
    * - setup of the scan register (``sg13g2_sdfrbp_1``)
      - −0.33
-   * - skew between the macro clock pin and the register (estimate)
-     - −0.05
+   * - SRAM clock ahead of the register's clock, as built
+     - +0.56
    * - margin
-     - 0.37
+     - 0.98
 
-At the table's largest delay (5.46 ns) the margin is 0.13 ns. A 2:1 mux
-(0.3 ns) or a buffered route would use it up, so the bank register and the
-macro clock pin must be leaves of the same clock branch and nothing may sit
-between the macro and its register.
+At the table's largest delay (5.46 ns) the margin is 0.74 ns, against
+0.13 ns with the SRAM and its register on the same clock. On the trees of da71917 the read paths had 0.833 to 1.146 ns of slack after
+repair (run record "Clock trees on the placed design").
 
 Input hold
 ~~~~~~~~~~
@@ -257,14 +276,20 @@ delay of the launching register (0.37 ns slow, 0.175 ns fast).
      - 0.31
      - 0.27
 
-Two ``sg13g2_dlygate4sd3_1`` in series give 1.22 ns at the slow corner and
-0.57 ns at the fast corner, enough for data and address. One of them gives
-0.61 and 0.28 ns for the strobes. The extra delay is harmless for setup,
-because the data and address setup times of the macro are negative (−0.6 to
-−0.9 ns at the slow corner). The launching registers of the write data are the
-write-buffer entries in the channel next to the macro, so those bits always
-need the cells. An input that arrives from the logic band over a buffered
-route of a millimetre or more gets most of the delay from its buffers.
+The SRAM clock advance takes about 0.6 ns at the slow corner and about
+0.3 ns at the fast corner off these delays, and hold repair after the clock
+tree pads the rest with a margin of 0.1 ns. A margin of 0.05 ns left SRAM
+inputs with 0.02 ns of hold at the fast corner once repaired, which is too
+little for extracted wires. On the netlist of 0475711 the repair took 3,756
+hold buffers. The delay is harmless for setup, because the data and address
+setup times of the macro are negative (−0.6 to −0.9 ns at the slow corner),
+and the address and write inputs keep at least 2.5 ns of setup after the
+advance.
+
+Hold repair puts delay cells on the long write-data wires in the channels,
+and these drove SRAM inputs above their 0.6 ns slew limit. Slew is
+therefore repaired after the first hold pass, hold is padded again without
+downsizing, and a last slew repair follows.
 
 Refill bandwidth
 ~~~~~~~~~~~~~~~~
@@ -285,6 +310,31 @@ cycle.
 
 The vector rows see at most one read and one write in a block's eight cycles.
 
+Refill acceptance
+~~~~~~~~~~~~~~~~~
+
+The interface specification (section Frame alignment) gives the earliest
+cycle in which a refill word may be taken. The candidate unit that counts the
+fetched lines sits in the band along the notch's west edge, up to 2 mm from
+the write-buffer entries in the channels. To keep that path out of a single
+cycle, each refill unit registers the pixel path's ``sof``, its done level and
+its fetched-line count, and the comparison of the line count with the fetched
+lines is registered once more. A refill unit therefore takes words up to two
+cycles later than the rule allows at the earliest, and never earlier. The
+comparison is cleared for the two cycles after a pixel ``sof``, in which the
+copy still holds the count of the frame before. The full-frame flag is
+registered from the next line count in the same way, so a new HEIGHT reaches
+the refill one cycle after it reaches the pixel path. Two cycles are small
+against the window of about one line period that the rule leaves for each
+line (run record "Refill and alignment paths closed in the RTL").
+
+The port registers its ready, so a hold acts behind the port's two-word
+buffer. A held stream may have taken up to two words beyond the rule (the
+next frame's ``sof`` word and one more), which wait in the buffer until the
+rule allows them. An empty write-buffer entry takes the head word in every
+cycle and only the write request marks it as full, so the entries' data
+enables do not wait for the acceptance.
+
 Floorplan
 ---------
 
@@ -293,38 +343,72 @@ Outline
 
 The outline is a 1.4:1 rectangle of width ``W`` and height ``H`` with its
 north-east quarter (``W/2`` × ``H/2``) removed for the motion-compensation
-block. The die is the L-shaped area ``0.75 W H`` and must stay within 7 mm2.
-The core is inset by a margin ``m`` of 30.24 um on every edge, the notch
-included, so its area is ``(W − 2m)(H − 2m) − W H / 4``. The utilization is
-the standard-cell area over the core area less the SRAM footprints. It is 63%
-with the final revision and about 58% with the base. The outline is the larger
-of the one that 63% gives for the final revision and the one that the SRAM
-arrangement needs.
+block. The block's footprint is the L-shaped area ``0.75 W H``, which must
+stay within 7 mm2. The notch is blocked on every layer from Metal1 to
+TopMetal1. The core is inset by a margin ``m`` of 30.24 um on every edge, the
+notch included, so its area is ``(W − 2m)(H − 2m) − W H / 4``. The
+utilization is the standard-cell area over the core area less the SRAM
+footprints. The target is 63% with the final revision and about 58% with the
+base. The floorplan step computes two outlines from the netlist, the one that
+63% gives for the final revision and the one that the SRAM arrangement needs,
+and takes the larger.
+
+.. list-table:: Outline on 9059082
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Item
+     - Value
+   * - height from utilization
+     - 2,229 um
+   * - height from the SRAM arrangement
+     - 2,265 um
+   * - die rectangle, in whole rows
+     - 3,175.68 × 2,268.00 um, 7.20 mm2
+   * - notch
+     - 1,587.84 × 1,134.00 um
+   * - L area
+     - 5.40 mm2
+   * - core less SRAMs, ``5.076 − 1.963``
+     - 3.114 mm2
+   * - placed standard-cell area, base
+     - 1.699 mm2
+   * - placed utilization, base
+     - 54.6%
+   * - utilization, final revision with 8% more cells (estimate)
+     - about 59%
+
+The utilization is short of the 63% target. The outline is set by the SRAM
+arrangement with channels and gaps wide enough to route, which needs 36 um
+more height than the cell area does, and not by the cells. Reaching 63% would
+need a smaller outline, which that arrangement does not allow.
 
 SRAM arrangement
 ~~~~~~~~~~~~~~~~
 
 Metal1 to Metal4 are blocked over a macro, and Metal5 crosses it east to west
 only, so a wire cannot change its row over a macro. The pins of a bank lie on
-one long edge and are never turned. Banks of one frame are set in face-to-face
-pairs, the lower one mirrored (MX below R0), so that the two pin edges share a
-65 um channel. A channel serves one bank on each side and holds only the bank
-output registers, the write-buffer data entries, the hold-delay cells and the
-tie cells. Its wires are, for each bank, the registered read word (64), the
-address (8) and the two strobes, and the refill word (64) that both entries of
-the pair load. That is 212 signal wires and the clock. At 70% use of Metal3
-and Metal5 (0.42 um pitch) a channel carries 3.33 wires per um, so 65 um
-carries 216.
+one long edge and are never turned. Banks of one frame are set in
+face-to-face pairs, bank ``p`` mirrored (MX) below bank ``p + 5`` (R0), so
+that the two pin edges share a channel. A channel serves one bank on each
+side. Its wires are the registered read words of both banks (128), their
+write data (128), addresses (16) and strobes (6), 278 in all, and the clock.
+The first placements measured this count, against 214 in the first estimate
+(run record "Channel and gap widths from a trial global route"), and the
+floorplan takes 280 wires at 60% use of two layers.
 
 Pairs fill the west edge from the north end of the core downwards, with their
-channels opening east into the logic band. The other pairs stand in the south
-leg in rows, side by side in columns, and each channel opens east into a
-north-south gap that leads to the band along the notch's south edge. A gap
-carries its wires on Metal2 and Metal4 at 0.48 um pitch and 70% use, 2.92
-wires per um. The previous frame's refill pins enter through the west gap, and
-the next frame's through the first column gap. The vector rows form one pair
-with a 45 um channel against the notch's west edge, next to the candidate
-unit.
+channels opening east into the logic band. The two lowest west pairs lie
+below the top of the south leg, so their channels open into the west gap. The
+other four pairs stand in the south leg in two rows of two columns, and each
+channel opens east into a north-south gap that leads to the band along the
+notch's south edge. The previous frame's refill pins enter through the west
+gap, and the next frame's through the first column gap. The strip under the
+west column can only be reached through the west gap, so a placement blockage
+keeps logic out of it. The vector rows form one pair with a 52.5 um channel
+(150 wires) at the north end of the band against the notch's west edge. There
+they sit next to the candidate unit and clear of the west column's channel
+exits.
 
 .. list-table:: SRAM arrangement
    :header-rows: 1
@@ -332,85 +416,92 @@ unit.
 
    * - Item
      - Value
-   * - pair height, ``2 × 118.78 + 65``
-     - 302.56 um
+   * - channel, 280 wires on Metal3 and Metal5 at 0.42 um pitch and 60% use
+     - 98.0 um
+   * - pair height, ``2 × 118.78 + 98``
+     - 335.56 um
    * - pair step with a 10 um gap between backs
-     - 312.56 um
-   * - gap for one channel, 214 wires
-     - 73.4 um
+     - 345.56 um
+   * - gap for one channel, 280 wires on Metal2 and Metal4 at 0.48 um pitch
+       and 60% use
+     - 112.0 um
    * - gap for one refill stream, 67 wires
-     - 23.0 um
-   * - west gap, one channel and one stream
-     - 96.3 um
+     - 26.8 um
+   * - west gap, two channels and one stream
+     - 250.8 um
    * - column gap, two channels and one stream
-     - 169.7 um
-   * - south leg, two rows of two columns, top above the core edge
-     - 615.12 um
-   * - width, ``2m + 784.48 + 96.3 + 2 × (784.48 + 169.7)``
-     - ``W`` ≥ 2,849.7 um
-   * - west column of six pairs, the channel of the fifth (151.28 um above
-       its base) clear of the south leg,
-       ``2m + 615.12 + 302.56 + 4 × 312.56 − 151.28``
-     - ``H`` ≥ 2,077.1 um
+     - 250.8 um
+   * - top of the south leg, ``m + 2 × 335.56 + 10``
+     - 711.4 um
+   * - width, ``2m + 784.48 + 250.8 + 2 × (784.48 + 250.8)``
+     - ``W`` ≥ 3,166.3 um, ``H`` ≥ 2,261.7 um
+   * - west column of six pairs, ``2m + 6 × 335.56 + 5 × 10``
+     - ``H`` ≥ 2,123.8 um
    * - outline as the floorplan step finds it, in 5 um steps and whole rows
-     - 2,915.5 × 2,082.8 um
-   * - die area
-     - 4.55 mm2
+     - 3,175.68 × 2,268.00 um
 
-The height bound sets the outline, and the width then has 66 um to spare.
-Below that height a second west pair would have to open into the west gap,
-which would widen the gap and no longer fit two columns.
+The width bound sets the outline. It comes from the two columns of the south
+leg, each with its 250.8 um gap.
 
-Outline from utilization
-~~~~~~~~~~~~~~~~~~~~~~~~
+Size
+~~~~
 
-Until the first synthesis of the full RTL, the cell area is an estimate. It
-takes 105,000 placed cells for the base, of which about 16,400 are scan flops
-(chiefly the run buffers at about 6,100, the bank registers and write-buffer
-entries at about 2,700 and the match pipeline), at 68.9 um2 each, and the rest
-at 9.0 um2 on average. The final revision adds 8%.
+The requirements plan about 105,000 placed cells, with ``N_CAND`` to be set
+between 4 and 8 after trial synthesis. At ``N_CAND`` = 8, the top of that
+range, the block has the counts below. ``N_CAND`` stays at 8, and the
+corrected planned size is the placed count of 77,202 cells. No logic was
+added or removed to reach a size.
 
-.. list-table:: Outline at 63% (estimate)
+.. list-table:: Cell counts on 9059082
    :header-rows: 1
-   :widths: 62 38
+   :widths: 50 25 25
 
-   * - Item
-     - Value
-   * - cells, base (estimate)
-     - 1.93 mm2
-   * - cells, final (estimate)
-     - 2.08 mm2
-   * - core area needed, ``2.08 / 0.63 + 1.963``
-     - 5.27 mm2
-   * - outline
-     - 3,232 × 2,309 um
-   * - die area
-     - 5.60 mm2
-   * - base utilization in that outline
-     - 58.3%
+   * - Figure
+     - Synthesis
+     - Placement
+   * - standard cells
+     - 61,024
+     - 77,180
+   * - registers among them
+     - 18,735
+     - 18,735
+   * - repair buffers and inverters among them
+     -
+     - 14,872
+   * - SRAMs
+     - 22
+     - 22
+   * - standard-cell area
+     - 1.313 mm2
+     - 1.699 mm2
 
-With this estimate the outline is set by utilization, and it is within
-7 mm2. The SRAM arrangement sets the outline instead when the final revision
-has less than 1.45 mm2 of cells. The utilization then falls short of 63%
-because of the SRAMs, and the floorplan's run record reports it so. The
-floorplan step computes both outlines from the netlist, and the outline is
-fixed at RTL freeze.
+Placement adds the scan swap, in which each flop becomes its scan twin
+(``sg13g2_dfrbpq_1`` of 49.0 um2 becomes ``sg13g2_sdfrbpq_1`` of 63.5 um2),
+the port and repair buffers and the tie cells of the SRAMs' unused inputs.
+The floorplan step counts every flop at its scan twin's area and applies a
+growth of 1.08 for the rest, as measured on the first placement (run record
+"Outline from the scan netlist").
 
 Logic band and pins
 ~~~~~~~~~~~~~~~~~~~
 
 The logic fills the band along the two notch edges. The run buffers, the match
 unit and the median network sit at the inner corner, where the read words of
-both legs meet. The lane selection, an AND-OR of each frame's ten bank words
+both legs meet. The lane selection, an AND-OR of each frame's five pair words
 onto four lanes, is done in the band near the corner and not in the channels.
-The candidate unit sits beside the vector rows, and the output stage at the
-east edge below the notch.
+The gates that merge a pair's words are placed freely and settle next to the
+lane selection. Held in the channels, they cost 1.2 ns of setup through their
+select's fan-out and long wires, and cut the global route's overflow by less
+than 2% (run record "Read words merged in the channels"). The candidate unit
+sits beside the vector rows, and the output stage at the east edge below the
+notch.
 
 The farthest bank register is about 2.5 mm from the inner corner. A buffered
 route of that length takes about 1.5 ns at the slow corner (estimate), so the
 cycle from the bank register to the run buffer needs about 3.3 ns of the
-6.25 ns available, with the clock-to-output delay, the lane selection, the
-run-buffer load and the setup time (estimate). The pixel latency is fixed, so this wire cannot be given a second cycle.
+6.25 ns available, with the clock-to-output delay, the pair merge, the lane
+selection, the run-buffer load and the setup time (estimate). The pixel
+latency is fixed, so this wire cannot be given a second cycle.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -443,14 +534,16 @@ Power grid
 ----------
 
 Metal1 rails follow the rows. TopMetal1 straps run north to south across the
-whole block and are its supply pins. Stacked vias join the rails to every
-TopMetal1 strap of their net that crosses them. Over the macros, Metal5 straps
-run east to west across the macros' Metal4 supply pins (``VDDARRAY`` is joined
-to ``VDD``) and meet the TopMetal1 straps. Metal5 carries no straps in the
-logic band, where its tracks are needed for signals. The chip is assumed to
-run TopMetal2 straps east to west and to drop TopVia2 where they cross a
-TopMetal1 strap of the same net. Those crossings feed the grid, and sign-off
-places its sources there.
+L, stop at the notch and are the block's supply pins. Stacked vias join the
+rails to every TopMetal1 strap of their net that crosses them. Over the
+macros, Metal5 straps run east to west across the macros' Metal4 supply pins
+(``VDDARRAY`` is joined to ``VDD``) and meet the TopMetal1 straps. Metal5
+carries no straps in the logic band, where its tracks are needed for signals.
+Straps there also left rails between the SRAM columns that the grid
+generator could not connect (run record "Metal5 straps in the logic band").
+The chip is assumed to run TopMetal2 straps east to west and to drop TopVia2
+where they cross a TopMetal1 strap of the same net. Those crossings feed the
+grid, and sign-off places its sources there.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +558,7 @@ places its sources there.
      - 0.44
      - 7.56
    * - Metal5
-     - straps over the macros
+     - straps over the macros only
      - 2.2
      - 20.16
    * - TopMetal1
@@ -481,10 +574,10 @@ Power
 ~~~~~
 
 The power is estimated at the typical corner (1.2 V, 25 C) and 155 MHz with
-every line active. Each cycle reads eight banks (four per frame) and writes
-half a word on average. Every flop is counted as clocked, and every other net
-toggles 0.15 times per cycle. Sign-off uses the activity of the bench's
-sustained workload instead.
+every line active, from the placed cell counts of 9059082. Each cycle reads
+eight banks (four per frame) and writes half a word on average. Every flop is
+counted as clocked, and every other net toggles 0.15 times per cycle.
+Sign-off uses the activity of the bench's sustained workload instead.
 
 .. list-table:: Power (estimate)
    :header-rows: 1
@@ -496,22 +589,22 @@ sustained workload instead.
    * - SRAM reads (49.6 pJ), writes (63.4 pJ) and vector rows
      - 436
      - 68
-   * - clock and flops, 16,400 at 31 fJ
-     - 508
-     - 79
-   * - logic and flop outputs
-     - 221
-     - 34
+   * - clock and flops, 18,735 at 31 fJ
+     - 581
+     - 90
+   * - logic and flop outputs, 58,445 other cells
+     - 176
+     - 27
    * - read words across the block
      - 83
      - 13
    * - total
-     - 1,248
-     - 194
+     - 1,276
+     - 198
 
-This is 161 mA per rail, 31 mA/mm2 on average over the estimated core. The
-grid is checked at twice that density, 60 mA/mm2 (``J``), to cover the dense
-logic at the inner corner.
+This is 165 mA per rail, 32 mA/mm2 on average over the 5.08 mm2 core. The
+grid is checked at about twice that density, 60 mA/mm2 (``J``), to cover the
+dense logic at the inner corner.
 
 Static drop
 ~~~~~~~~~~~
@@ -541,14 +634,19 @@ of Via1 to Via4, and TopVia1).
    * - total, 0.06% of 1.2 V
      - 0.69
 
-The Metal5 straps over a bank carry at most 6.4 mA, the current of a read in
-every cycle, and add well under 1 mV. The drop grows with the square of
-``P2``, and the block's own drop reaches 2% only at a TopMetal2 pitch of about
-2.7 mm, longer than the block. The pitches are therefore set by the macros,
-each of which must be crossed by several straps of each net, and by the Metal5
-tracks over the strips. The chip's own drop, which adds to the block's, stays
-small at a 200 um pitch: a feed carries ``J × P1 × P2`` = 1.2 mA, about
-0.7 mV through four TopVia2 cuts.
+The grid as built feeds the rails only through these stacked vias, so it
+changes no term of the estimate. Only the average density rose, from 31 to
+32 mA/mm2, which ``J`` still covers. The Metal5 straps over a bank carry at
+most 6.4 mA, the current of a read in every cycle, and add well under 1 mV.
+The drop grows with the square of ``P2``, and the block's own drop reaches 2%
+only at a TopMetal2 pitch of about 2.7 mm, longer than the block. The pitches
+are therefore set by the macros, each of which must be crossed by several
+straps of each net, and by the Metal5 tracks over the strips. The chip's own
+drop, which adds to the block's, stays small at a 200 um pitch: a feed
+carries ``J × P1 × P2`` = 1.2 mA, about 0.7 mV through four TopVia2 cuts.
+
+These figures remain estimates until sign-off measures the static drop on a
+routed layout, which does not exist yet.
 
 Clocks, resets and modes
 ------------------------
@@ -598,16 +696,79 @@ The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the
 reset synchronizer is bypassed, so that ``rst_pix_n`` reaches the registers
 directly.
 
+Clock trees
+~~~~~~~~~~~
+
+Each tree has leaves of at most 8 pins, the kit's fanout limit, and a skew
+bound of 0.25 ns. ``clk_pix`` reaches about 18,300 registers, 16 clock gates
+and the 22 SRAMs, and ``clk_fab`` reaches 197 registers. The SRAMs hang on 12
+branches of their own. The clock tree stage removes every buffer that pads
+such a branch alone, drives the branch with ``sg13g2_buf_8`` and feeds it
+from a net higher in the tree through an added ``sg13g2_buf_16`` placed at
+that net's driver, with at most 8 branches per feeder. The net chosen is the
+first one that switches 0.9 ns before the branch did (0.6 ns of advance and
+0.3 ns for the added buffers), or failing that the earliest one with room
+that gains at least half the advance. The SRAMs are then clocked ahead of
+their read registers, which gives the read path its margin and the SRAM
+inputs part of their hold, at the cost of SRAM input setup, which has over
+2.5 ns to spare.
+
+.. list-table:: Clock arrival at the clock pins after repair, da71917
+   :header-rows: 1
+   :widths: 16 12 26 16 16
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Mean (ns)
+     - Spread (ns)
+   * - ``clk_pix``
+     - slow
+     - 18,296 registers
+     - 1.454
+     - 0.241
+   * - ``clk_pix``
+     - slow
+     - 22 SRAMs
+     - 0.804
+     - 0.278
+   * - ``clk_pix``
+     - fast
+     - 18,296 registers
+     - 0.633
+     - 0.114
+   * - ``clk_pix``
+     - fast
+     - 22 SRAMs
+     - 0.359
+     - 0.129
+   * - ``clk_fab``
+     - slow
+     - 197 registers
+     - 0.570
+     - 0.004
+   * - ``clk_fab``
+     - fast
+     - 197 registers
+     - 0.279
+     - 0.005
+
+An arrival is the rising edge at a clock pin, early and late averaged, with
+the clock gates left out. Every register lies within 0.13 ns of its clock's
+mean at the slow corner. On the netlist of 0475711 all 12 SRAM branches moved
+through 2 feeders, and the SRAMs lead the registers by 0.56 ns at the slow
+corner (0.739 against 1.303 ns). Both figures are from the run record "Clock
+trees on the placed design".
+
 Scan
 ~~~~
 
 Scan is full, with 16 chains of at most 2,000 flops. Chains do not mix clock
 domains, and no chain ends on the first stage of a synchronizer. Chain 15
-holds the fabric domain (about 400 flops, estimate), and chains 0 to 14 share
-the pixel domain. The 15 pixel chains hold up to 30,000 flops. With the
-estimate of 16,000 pixel-domain flops a chain has about 1,070 (53% of the
-limit), and about 1,150 with the final revision, which leaves room for about
-70% more flops than estimated.
+holds the 197 flops of the fabric domain, and chains 0 to 14 share the 18,538
+flops of the pixel domain. The longest chain has 1,236 flops (62% of the
+limit) on 9059082, and would have about 1,340 if all of the final revision's
+8% were flops.
 
 Revisions
 ---------
@@ -624,11 +785,51 @@ so its outline, pins, SRAM placement and orientation, and power grid are
 identical to the base's. It has its own sign-off configuration
 (``bulbul_hr_final``) with the same limits and a ``[frozen]`` table.
 
-Timing budgets
---------------
+Timing
+------
 
 The clocks, port budgets and timing exceptions of both modes are given in
-:doc:`plan_timing`.
+:doc:`plan_timing`. The results below are at the slow corner (1.08 V, 125 C)
+with 5% derates and ideal clocks up to placement. From the clock tree on,
+clocks are propagated and hold is the worst of ``func`` and ``shift`` at the
+slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 20 16 10 12
+
+   * - Stage
+     - Commit
+     - ``clk_pix`` setup (ns)
+     - ``clk_fab`` setup (ns)
+     - Hold (ns)
+     - Run record
+   * - placement, seed 1
+     - 9059082
+     - +0.065
+     - +1.728
+     - not judged
+     - 1
+   * - placement, seeds 1, 2 and 3
+     - b550c3c
+     - +0.027, −0.034, +0.005
+     - +1.736, +1.464, +1.580
+     - not judged
+     - 2
+   * - clock trees, after repair
+     - 0475711
+     - +0.696
+     - +1.951
+     - +0.090
+     - 3
+
+The records are "Read words merged in the channels" (1), "Refill and
+alignment paths closed in the RTL" (2) and "Clock trees on the placed
+design" (3). The worst paths left after placement come from placement and
+not from logic depth. A global route on the trees of 0475711 overflows by
+66,309 tracks, mostly at the east ends of the west column's pin channels, so
+the block has not been routed and has no timing on extracted wires yet (run
+record "First global route on the clock trees").
 
 .. toctree::
    :hidden:

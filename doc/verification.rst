@@ -1,11 +1,13 @@
-Verification checks
-===================
+Verification
+============
 
-Sign-off judges the testbench, equivalence, crossings, timing and the layout.
-Two short simulations of the project's own cover what it does not: every scan
-chain must shift on the placed netlist, and no control output may be unknown
-once a reset has acted. Both run in the simulator. The commands and their
-options are in ``tools/checks.mk``, and ``tools/README.rst`` names the tools.
+The block is verified against the interface specification by a
+self-checking top-level testbench that compares every output pixel with the
+reference model, and by sign-off's checks of coverage, mutants, equivalence,
+crossings, timing and the layout. The project's own checks are the
+equivalence proof of the flow's last netlist, which CI runs on every landing,
+a scan shift simulation of every chain and a four-state simulation of both
+resets. The commands and their options are kept in the tools folder.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +16,15 @@ options are in ``tools/checks.mk``, and ``tools/README.rst`` names the tools.
    * - Target
      - Runs
      - Fails when
+   * - ``make sim``
+     - the reference model's own cases, then the ten testbench runs on the RTL
+     - a run ends without BENCH PASS, or any line says BENCH FAIL
+   * - ``make sim-ncand4``
+     - the ten runs on the RTL built with ``N_CAND`` = 4
+     - as for ``make sim``
+   * - ``make equiv``
+     - the netlist of the placed database against the RTL
+     - the checker does not prove the two equal (any exit but 0)
    * - ``make scan-shift``
      - the netlist of the placed database in shift mode
      - a scan output does not repeat its scan input after exactly the
@@ -23,6 +34,124 @@ options are in ``tools/checks.mk``, and ``tools/README.rst`` names the tools.
        traffic and each reset alone
      - ``px_valid``, ``rf_prev_ready``, ``rf_next_ready``, ``ahb_readyout``
        or ``ahb_resp`` is unknown at a sample
+
+Testbench
+---------
+
+The testbench drives the pixel stream, both refill streams and the AHB-Lite
+bus, and predicts each output pixel from the reference model with the
+settings of the pixel's own frame. Where the specification leaves a choice
+open (a COMMIT that meets a ``sof`` close to the crossing, or a line whose
+residency is decided within a few cycles), it accepts either outcome and
+prints how it decided. It drives and samples at falling edges. Every run
+checks every output pixel, the counters and the latency, and prints
+``FIGURE latency_cycles``. The run ``workload`` also prints
+``FIGURE pixels_per_cycle`` and gives the activity for power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Run
+     - Covers
+     - Pixels checked
+   * - ``workload``
+     - three frames of 16 lines with no gap between lines, occlusion bands
+       and moving vectors, as a sustained load
+     - 49,152
+   * - ``phases``
+     - phases 64, 128, 201 and 0 in turn, small odd and even offsets, random
+       occlusion, Cb and Cr of every output column
+     - 65,536
+   * - ``edges``
+     - extreme vectors at the first and last blocks and lines, HEIGHT 20,
+       phases 128, 255 and 1
+     - 61,440
+   * - ``candidates``
+     - every pixel occluded, random vectors, four weight settings (among
+       them BASE 0 with the largest BONUS), HEIGHT 12
+     - 49,152
+   * - ``registers``
+     - reset values, unused bits, unmapped addresses, ERROR for byte,
+       halfword and misaligned transfers, a read in the data phase of a write,
+       COMMIT while BUSY and during a pixel reset, STATUS set against clear
+     - 16,384
+   * - ``pixreset``
+     - a pixel reset in mid-frame and mid-refill with a beat, a refill word
+       and a bus access just after it, the snapshot's reset values, a pending
+       COMMIT cancelled, a new COMMIT restoring the settings
+     - 98,265
+   * - ``fabreset``
+     - a fabric reset in mid-frame with a write in the first cycle after it,
+       the snapshot kept, a pending COMMIT dropped, a later COMMIT taken
+     - 81,920
+   * - ``framing``
+     - a dropped beat with ``eol``, a short line followed at once by the
+       next, a long line, a gap in a line, a dropped beat, frames of the wrong
+       height and a short refill line
+     - 211,966
+   * - ``align``
+     - a refill stream that stops for a frame and comes back out of step,
+       an underrun in mid-frame and the recovery
+     - 98,304
+   * - ``settings``
+     - a COMMIT shortly before a boundary without blanking, and COMMITs that
+       meet a ``sof`` at offsets of −3 to +7 cycles from the crossing
+     - 147,456
+
+All ten runs pass on 9059082 with ``FIGURE latency_cycles 32``, and
+``workload`` gives ``FIGURE pixels_per_cycle 1.000``. The build with
+``N_CAND`` = 4 passes the same ten runs with the same figures, which shows
+that the latency does not depend on the candidate count. The ten runs take
+about 17 s when the testbench is built by Verilator directly and about 45 s
+through the simulator's front end, which ``make sim`` uses.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures code coverage and mutant detection on the testbench's ten
+runs. At the last run coverage passes and the mutant score over all modules
+does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Measured
+     - Sign-off's bar
+   * - lines
+     - 806 of 806 (100%)
+     - 90%
+   * - branches
+     - 289 of 290 (99.7%)
+     - 90%
+   * - mutants caught, all modules
+     - 24 of 30 (80%)
+     - 85% (26 of 30)
+   * - mutants caught, control logic
+     - 14 of 20 (70%)
+     - 70%
+
+The branch not taken is the bypass of the reset synchronizer in shift mode,
+which the testbench never enters. Among the survivors are a clock gate's clock
+inverted, a write strobe of a vector row stuck, a stage of the reset
+synchronizer without reset, and stuck conditions in the refill unit's
+write-buffer entries and in the candidate unit. Tests aimed at these
+survivors are being written.
+
+Equivalence
+-----------
+
+The netlist written from the placed database, after the scan chains are
+stitched, is proved equal to the RTL. The scan outputs are removed from both
+sides and ``scan_en`` is held at 0, so the proof covers the functional mode.
+Both clocks are declared, registers are matched by the checker rather than by
+name, and the 22 SRAMs are compared at their pins. The checker does not look
+for glitches on clocks and resets. The proof passed on the placed netlists
+after the refill change (run record "Refill and alignment paths closed in the
+RTL") and after the pair merge (run record "Read words merged in the
+channels"). Only the checker's exit status 0 counts as a pass.
 
 Scan shift
 ----------
@@ -58,7 +187,7 @@ The make variables ``SCAN_SHIFT_STAGE`` (default ``place``) and
 state. ``SCAN_NETLIST_EDIT`` names a script that edits a copy of the netlist
 before it is simulated.
 
-.. list-table:: Placed database, seed 1
+.. list-table:: Placed database of 148a59f, seed 1
    :header-rows: 1
    :widths: 20 16 14 20 30
 
@@ -83,9 +212,10 @@ before it is simulated.
      - 197 cycles
      - pass
 
-The 16 chains hold all 18,493 flops. The whole target takes about 5 s, of
-which the build of the simulation takes 4 s and the 1,540 shift cycles a
-tenth of a second.
+The 16 chains hold all 18,493 flops. On 9059082 they hold 18,735 flops with
+1,236 in the longest chain, and the shift simulation has not been repeated
+there. The whole target takes about 5 s, of which the build of the simulation
+takes 4 s and the 1,540 shift cycles a tenth of a second.
 
 ``tests/cases/scan_skip_flop.tcl`` is the failing case. It connects the SCD
 pin of the first scan flop that is fed straight from another flop to that
@@ -170,13 +300,31 @@ Seeds 2 and 3 pass as well.
 The run failed with 15 unknown samples of ``px_valid``, all in the first
 reset, the first at 51.6 ns.
 
+Known weaknesses
+----------------
+
+- When two pixel resets follow each other within a few ``clk_fab`` cycles, a
+  COMMIT request that the pixel side has already taken can still be reported
+  as CANCELLED in STATUS.
+- A fabric reset must last at least about four ``clk_pix`` cycles, since the
+  pixel side sees it only through a synchronized copy. The testbench uses
+  resets of three to five ``clk_fab`` cycles.
+- The refill unit has no testbench of its own in the repository. Its
+  cycle-exact unit testbench is kept outside it and was written before the
+  refill unit registered the pixel path's ``sof``, done level and fetched-line
+  count. It was moved to the new timing once, for the run record "Refill and
+  alignment paths closed in the RTL", so only the top-level testbench covers
+  those inputs from then on.
+
 Not covered
 -----------
 
 The scan simulation checks shift only. Capture, timing and fault coverage are
-not simulated. The cells have no delays, and the placed database has no clock
-tree yet, so the check must be run again on the routed database once the flow
-reaches it. The SRAMs and their BIST ports are not tested.
+not simulated. The cells have no delays, and the check runs on the placed
+database, before the clock tree, so it must be run again on the routed
+database once the flow reaches it. The SRAMs and their BIST ports are not
+tested. The equivalence proof has not yet been run on a routed netlist, and
+the testbench has not been run on a netlist.
 
 The reset simulation runs on the RTL only. An ``if`` on an unknown condition
 takes its ``else`` branch in the simulator, so an unknown can be hidden
