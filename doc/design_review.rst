@@ -98,9 +98,11 @@ the registered ports and the scan chain capacity. These figures are derived in
        selection is done in the open band. South-leg channels open into
        north-south gaps. The first placements measured 280 wires a channel,
        so channels were widened to 98 um. The first global route still
-       overflowed, two thirds of it in the channels, so banks p and p + 5 of
-       a frame now share a channel and their read words are merged there,
-       since a fetch never reads both (one word a pair leaves the channel).
+       overflowed, two thirds of it in the channels. Banks p and p + 5 of a
+       frame now share a channel and their read words are merged after the
+       bank registers, since a fetch never reads both. Held in the channel,
+       the merge gates cut the overflow by less than 2% and cost 1.2 ns of
+       placed timing, so they are placed freely.
      - global route in the run records (runs/); still open, the route
        overflows
    * - 8

@@ -294,7 +294,8 @@ Each stream is in one of three relations to the pixel stream's frame.
      - Meaning and rule
    * - matched
      - The stream is filling the pixel stream's current frame. A word of
-       line ``n`` is taken once pixel line ``n - 6`` has been fully fetched.
+       line ``n`` is taken no earlier than the cycle after pixel line
+       ``n - 6`` has been fully fetched.
        When the pixel stream has finished its frame (HEIGHT lines fetched, a
        framing error, or a new ``sof``), every word is taken. Its ``sof`` word
        is held until the pixel stream has finished its frame, and then makes
@@ -492,7 +493,9 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously. ``rst_fab_n`` is
-released synchronously to ``clk_fab`` by the system. ``rst_pix_n`` is released
+released synchronously to ``clk_fab`` by the system and must stay low for at
+least four ``clk_pix`` cycles, so that the pixel side of both handshakes sees
+it. ``rst_pix_n`` is released
 inside the block through a reset synchronizer, two ``clk_pix`` edges after
 the pin rises. The pixel domain counts as in reset until then.
 
