@@ -129,8 +129,8 @@ module hr_linebuf
 
   // pair merge
   // Banks p and p + 5 share a pin channel. Four consecutive words of a line lie in four consecutive banks, so the
-  // two are never read in one cycle, and one word per pair leaves the channel. The select is registered in both
-  // polarities and in one copy per byte, so that no select net reaches more than eight merge gates.
+  // two are never read in one cycle and one merged word per pair goes to the lane selection. The select is
+  // registered in both polarities and in one copy per byte, so that no select net reaches more than eight gates.
   logic [PAIRS-1:0]      low_read;
   logic [PAIRS-1:0][7:0] low_taken;
   logic [PAIRS-1:0][7:0] high_taken;
