@@ -224,6 +224,7 @@ DRC waits for detailed routing. Records:
 - :doc:`route_first_global`
 - :doc:`rtl_timing_refill_alignment`
 - :doc:`channel_pair_merge`
+- :doc:`signoff_logic_placed`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.
