@@ -12,7 +12,7 @@ routing::
     PASS  crossings    12 of 12 items passed, 66 s
             note: listed with a reason, and not verified: other/rst_pix_n, other/rst_fab_n
     PASS  gatesim      20 of 20 items passed, 331 s
-    PASS  rtl          ...
+    PASS  rtl          7 of 7 items passed, 680 s
             note: not a full proof: 7 of 62208 compare points rest on 20000 random cycles
             (u_match.sad[15], u_match.sad[26], u_match.sad[4] and 4 more)
 
