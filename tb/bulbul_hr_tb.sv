@@ -115,6 +115,7 @@ package bulbul_hr_tb_pkg;
   typedef struct {
     int lines;
     int line_gap;
+    int gap_spread;
     int occ_mode;
     int vector_mode;
     int side_mode;
@@ -136,6 +137,7 @@ package bulbul_hr_tb_pkg;
   localparam int VECTORS_MOTION = 2;
   localparam int VECTORS_EXTREME = 3;
   localparam int VECTORS_SMALL = 4;
+  localparam int VECTORS_FINE = 5;
 
   localparam int SIDE_LEFT = 0;
   localparam int SIDE_RIGHT = 1;
@@ -167,6 +169,12 @@ package bulbul_hr_tb_pkg;
   localparam int RESIDENCY_MARGIN = 100;
   localparam int FIRST_SOF_WAIT = 2500;
   localparam int FRAME_BLANKING = 2200;
+
+  // a frame cut short by an error leaves the rest of its refill and six lines of the next to be taken
+  localparam int REFILL_CATCH_UP = 4600;
+
+  // pixel cycles from a COMMIT to a sof that must take it
+  localparam int SETTLE_CYCLES = 40;
 
 endpackage
 
@@ -1072,6 +1080,10 @@ module bulbul_hr_tb;
         vx = pixel_random.range(-24, 24);
         vy = pixel_random.range(-6, 6);
       end
+      VECTORS_FINE: begin
+        vx = pixel_random.range(-160, 160);
+        vy = pixel_random.range(-32, 31);
+      end
       default: begin
       end
     endcase
@@ -1157,7 +1169,7 @@ module bulbul_hr_tb;
         drive_pixel(mv_beat, ip_beat, word, 16'(pixel_random.next()));
       end
       if (line != plan.lines - 1) begin
-        repeat (plan.line_gap) idle_pixel();
+        repeat (plan.line_gap + (plan.gap_spread > 0 ? pixel_random.range(0, plan.gap_spread) : 0)) idle_pixel();
       end
     end
     repeat (plan.blank_after) idle_pixel();
@@ -1208,6 +1220,7 @@ module bulbul_hr_tb;
     frame_plan_t plan;
     plan.lines = 16;
     plan.line_gap = 12;
+    plan.gap_spread = 0;
     plan.occ_mode = OCC_BANDS;
     plan.vector_mode = VECTORS_MOTION;
     plan.side_mode = SIDE_BLOCK;
@@ -1475,8 +1488,9 @@ module bulbul_hr_tb;
     fail($sformatf("PIX_IN_RESET never read %0d", in_reset));
   endtask
 
-  // counters, read once the returns have settled, against what the model counted before and after
-  task automatic check_counters(string where);
+  // Counters are read once the returns have settled, against what the model counted before and after. The refill
+  // errors are left out while a held sof word may wait in a port buffer, where the model has already counted it.
+  task automatic check_counters(string where, bit refill_settled = 1'b1);
     int low[5];
     int high[5];
     logic [31:0] count[3];
@@ -1493,6 +1507,9 @@ module bulbul_hr_tb;
     $display("NOTE %s: FRAMING %0d, DROPPED %0d, RF_PREV_ERRORS %0d, RF_NEXT_ERRORS %0d, UNDERRUN %0d", where, got[0],
              got[1], got[2], got[3], got[4]);
     for (int k = 0; k < 5; k++) begin
+      if ((k == 2 || k == 3) && !refill_settled) begin
+        continue;
+      end
       if (got[k] < low[k] || got[k] > high[k]) begin
         fail($sformatf("%s: %s reads %0d, expected %0d to %0d", where, names[k], got[k], low[k], high[k]));
       end
@@ -1514,11 +1531,18 @@ module bulbul_hr_tb;
     pix_accept_from = cycle + 2;
   endtask
 
+  // The outputs are checked an eighth of a cycle after the pin falls, before the next rising edge, because the
+  // reset acts asynchronously and a synchronized assertion would only show at that edge.
   task automatic assert_pixel_reset();
     @(negedge clk_pix);
     #(pix_period / 4.0);
     rst_pix_n = 1'b0;
     enter_pixel_reset();
+    #(pix_period / 8.0);
+    if (px_valid !== 1'b0 || rf_prev_ready !== 1'b0 || rf_next_ready !== 1'b0) begin
+      fail($sformatf("px_valid %b, rf_prev_ready %b, rf_next_ready %b before the first edge of the pixel reset", px_valid,
+                     rf_prev_ready, rf_next_ready));
+    end
   endtask
 
   task automatic pixel_reset(int cycles);
@@ -1643,15 +1667,17 @@ module bulbul_hr_tb;
   task automatic run_phases();
     frame_plan_t plan;
     int phases[4];
-    phases = '{64, 128, 201, 0};
+
+    // phases off the multiples of 16, so that the low product bits reach the rounding
+    phases = '{37, 93, 201, 0};
     start_up(settings_with(phases[0], 16));
     start_refill();
     plan = default_plan();
     plan.occ_mode = OCC_RANDOM;
-    plan.vector_mode = VECTORS_SMALL;
     plan.side_mode = SIDE_PIXEL;
     plan.blank_after = 100;
     for (int k = 0; k < 4; k++) begin
+      plan.vector_mode = k % 2 == 0 ? VECTORS_FINE : VECTORS_SMALL;
       send(plan);
       if (k < 3) begin
         between_frames(settings_with(phases[k + 1], 16));
@@ -1813,6 +1839,27 @@ module bulbul_hr_tb;
     wait_not_busy();
     require_resident(0, 0, "registers");
 
+    // ENABLE off for one frame, in which every pixel passes through, then on again
+    write_register(ADDRESS_CTRL, 32'h0);
+    expect_register(ADDRESS_CTRL, 32'h0, "CTRL with ENABLE 0");
+    commit();
+    idle_pixels(SETTLE_CYCLES);
+    send(plan);
+    write_register(ADDRESS_CTRL, 32'h1);
+    expect_register(ADDRESS_CTRL, 32'h1, "CTRL with ENABLE 1");
+    commit();
+    idle_pixels(SETTLE_CYCLES);
+    send(plan);
+    drain();
+    require_resident(1, 2, "registers, ENABLE");
+    if (frames[1].settings[0].enable || !frames[2].settings[0].enable) begin
+      fail("bench: the ENABLE frames did not take their COMMITs");
+    end
+    if (frames[2].processed == 0) begin
+      fail("no pixel was processed after ENABLE returned to 1");
+    end
+    wait_not_busy();
+
     // STATUS: PIX_RESET is set while the pixel domain is in reset, and set wins over a clear
     write_register(ADDRESS_STATUS, 32'h6);
     expect_register(ADDRESS_STATUS, 32'h0, "STATUS after a clear");
@@ -1842,6 +1889,8 @@ module bulbul_hr_tb;
     logic [31:0] data;
     ahb_result_t results[$];
     hr_settings_t programmed;
+    hr_settings_t one_line;
+    frame_plan_t short_frame;
     int frame_before;
 
     programmed = settings_with(64, 16);
@@ -1854,13 +1903,16 @@ module bulbul_hr_tb;
     plan.occ_mode = OCC_ALL;
     send(plan);
 
-    // reset in mid-frame and mid-refill, with beats, refill words and a bus access right after it ends
+    // reset in mid-line and mid-refill, released in the gap after the line, with beats, refill words and a bus
+    // access right after it ends
     plan.lines = 16;
     fork
       send(plan);
       begin
         wait (lines_done == 5 && column == 300);
-        pixel_reset(6);
+        assert_pixel_reset();
+        @(negedge clk_pix iff mv_valid === 1'b0);
+        release_pixel_reset();
         bus('{op(1'b0, ADDRESS_STATUS)}, results);
         if (results[0].data[1] !== 1'b1) begin
           fail("PIX_RESET not set after a pixel reset");
@@ -1869,11 +1921,16 @@ module bulbul_hr_tb;
     join
     frame_before = next_frame_id;
 
-    // the snapshot is back at its reset values: HEIGHT 1,080, so this frame's lines 12 onwards underrun
+    // The snapshot is back at its reset values, so this frame's lines 12 onwards underrun with HEIGHT 1,080. Its
+    // sof is the first after the reset and no framing error.
     send(plan);
     if (frames[frame_before].settings[0] != SETTINGS_RESET) begin
       fail("bench: the frame after the pixel reset did not take the reset values");
     end
+    if (frames[frame_before].processed == 0) begin
+      fail("no pixel was processed in the frame after the pixel reset");
+    end
+    check_counters("pixreset, frame after the reset", 1'b0);
 
     // a pending COMMIT is cancelled by a pixel reset
     write_register(ADDRESS_STATUS, 32'h6);
@@ -1895,6 +1952,39 @@ module bulbul_hr_tb;
     send(plan);
     if (frames[frame_before].settings[0] != SETTINGS_RESET) begin
       fail("bench: the cancelled COMMIT reached a frame");
+    end
+
+    // A reset of one or two cycles while a COMMIT waits, with the sof a few cycles after it, cancels the request.
+    // The frame keeps HEIGHT 1,080, where the committed HEIGHT 1 would make its second line a framing error.
+    one_line = programmed;
+    one_line.height = 1;
+    short_frame = plan;
+    short_frame.lines = 2;
+    short_frame.blank_after = 100;
+    for (int k = 0; k < 8; k++) begin
+      write_register(ADDRESS_STATUS, 32'h6);
+      configure(one_line);
+      pixel_reset(1 + k % 2);
+      repeat (k / 2) @(negedge clk_pix);
+      #(pix_period / 4.0);
+      frame_before = next_frame_id;
+      send(short_frame);
+      if (!frames.exists(frame_before)) begin
+        fail($sformatf("bench: the sof of short reset %0d was not taken", k));
+        break;
+      end
+      $display("NOTE short reset %0d: sof registered %0d edges after the pin rose", k,
+               frames[frame_before].lines[0].first_cycle + 3 - pix_accept_from);
+      if (frames[frame_before].settings[0] != SETTINGS_RESET) begin
+        fail("bench: the COMMIT cancelled by a short reset reached a frame");
+      end
+      wait_pixel_status(1'b0);
+      wait_not_busy();
+      read_register(ADDRESS_STATUS, data);
+      if (data[2:1] !== 2'b11) begin
+        fail($sformatf("STATUS 0x%08h after a COMMIT cancelled by a short reset", data));
+      end
+      check_counters($sformatf("pixreset, short reset %0d", k));
     end
 
     // a new COMMIT restores the programmed settings
@@ -1978,7 +2068,8 @@ module bulbul_hr_tb;
   task automatic run_framing();
     frame_plan_t plan;
     frame_plan_t faulty;
-    int framing_before;
+    int error_columns[7];
+    int first_cut;
     start_up(settings_with(128, 16));
     start_refill();
     plan = default_plan();
@@ -2019,6 +2110,21 @@ module bulbul_hr_tb;
     faulty.error_line = 7;
     faulty.error_column = 77;
     send(faulty);
+
+    // an error at each column within a block, in frames that end with the faulty line
+    error_columns = '{1, 130, 257, 391, 512, 604, 886};
+    first_cut = next_frame_id;
+    for (int k = 0; k < 7; k++) begin
+      faulty = plan;
+      faulty.lines = 2;
+      faulty.error_kind = k % 3 == 1 ? ERROR_GAP : ERROR_DROPPED_BEAT;
+      faulty.error_line = 1;
+      faulty.error_column = error_columns[k];
+      faulty.blank_after = REFILL_CATCH_UP;
+      send(faulty);
+    end
+    send(plan);
+    require_resident(first_cut, next_frame_id - 1, "framing, error columns");
     check_counters("framing, line errors");
 
     // frames with the wrong line count: short, then long
@@ -2045,6 +2151,7 @@ module bulbul_hr_tb;
   task automatic run_align();
     frame_plan_t plan;
     int underrun_before;
+    int first_gapped;
     start_up(settings_with(128, 16));
     start_refill();
     plan = default_plan();
@@ -2077,6 +2184,19 @@ module bulbul_hr_tb;
     send(plan);
     drain();
     require_resident(next_frame_id - 1, next_frame_id - 1, "align, recovery");
+
+    // Gaps of varied length between lines, so that each line starts while the refill is partway through the line
+    // after its window, with that line's words at varied places in the write buffer.
+    plan.occ_mode = OCC_ALL;
+    plan.line_gap = 24;
+    plan.gap_spread = 64;
+    first_gapped = next_frame_id;
+    plan.vector_mode = VECTORS_ZERO;
+    send(plan);
+    plan.vector_mode = VECTORS_MOTION;
+    send(plan);
+    drain();
+    require_resident(first_gapped, first_gapped + 1, "align, varied gaps");
     check_counters("align");
   endtask
 
@@ -2105,6 +2225,7 @@ module bulbul_hr_tb;
     if (frames[0].settings[0] != one || frames[1].settings[0] != two) begin
       fail("bench: COMMIT before the boundary was not placed at the boundary");
     end
+    require_resident(0, 0, "settings, boundary");
 
     // a COMMIT that meets the sof, at several small offsets around the crossing time
     shifts = '{-3, -1, 1, 3, 5, 7};
