@@ -57,6 +57,14 @@ puts "place: $held registers held in $channels pin channels"
 global_placement -timing_driven -density $place_density -random_seed 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# The legalizer keeps every cell outside a region out of it, so the tie cells,
+# hold delays and write-data buffers of the SRAM pins piled up at the channel
+# ends and ran back along the channel. The regions go once the read registers
+# stand in their channels.
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # buffers at the ports, then repair of slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
