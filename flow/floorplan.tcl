@@ -73,6 +73,13 @@ proc arrange {height} {
     if {$row_x - ($margin + $::bank_width) < $::band_least} { return {} }
 
     set west_count [expr {int(($height - 2 * $margin + $::back_gap) / $::pair_step)}]
+    if {$west_count < 1} { return {} }
+
+    # Every wire of a west pair leaves at the east end of its channel, so the
+    # west channels also take the height that the column leaves over.
+    set west_channel [expr {floor((($height - 2 * $margin + $::back_gap) / $west_count
+        - $::back_gap - 2 * $::bank_height) / 0.42) * 0.42}]
+    set west_step [expr {2 * $::bank_height + $west_channel + $::back_gap}]
     for {set rows 1} {$rows <= 3} {incr rows} {
         set south_top [expr {$margin + $rows * $::pair_height + ($rows - 1) * $::back_gap}]
         if {$south_top + $::band_least > $notch_y} { break }
@@ -80,9 +87,9 @@ proc arrange {height} {
         set west {}
         set shared 0
         for {set i 0} {$i < min($west_count, $pairs_needed)} {incr i} {
-            set y [expr {$height - $margin - $::pair_height - $i * $::pair_step}]
-            lappend west [list $margin $y]
-            if {$y + $::bank_height + $::bank_channel / 2 < $south_top} { incr shared }
+            set y [expr {$height - $margin - $west_step + $::back_gap - $i * $west_step}]
+            lappend west [list $margin $y $west_channel]
+            if {$y + $::bank_height + $west_channel / 2 < $south_top} { incr shared }
         }
         set gap_west [expr {$shared * $::gap_per_channel + $::gap_refill}]
         set gap_column [expr {$rows * $::gap_per_channel + $::gap_refill}]
@@ -93,7 +100,7 @@ proc arrange {height} {
         for {set c 0} {$c < $columns} {incr c} {
             for {set r 0} {$r < $rows} {incr r} {
                 set x [expr {$south_x + $c * ($::bank_width + $gap_column)}]
-                lappend south [list $x [expr {$margin + $r * $::pair_step}]]
+                lappend south [list $x [expr {$margin + $r * $::pair_step}] $::bank_channel]
             }
         }
         set south_count [expr {$pairs_needed - [llength $west]}]
@@ -101,7 +108,7 @@ proc arrange {height} {
 
         set row_y [expr {$height - $margin - $row_pair_height}]
         return [dict create width $width height $height rows $rows \
-            gap_west $gap_west gap_column $gap_column south_x $south_x \
+            gap_west $gap_west gap_column $gap_column south_x $south_x west_channel $west_channel \
             pairs [concat $west [lrange $south 0 [expr {$south_count - 1}]]] \
             vector_rows [list $row_x $row_y]]
     }
@@ -161,8 +168,9 @@ puts [format "outline: die %.2f x %.2f um, L area %.3f mm2, notch %.2f x %.2f um
 puts [format "outline: placed utilization %.1f%% base, %.1f%% final (estimate)" \
     [expr {100 * $placed_area / ([l_core_area $height] - $macro_area)}] \
     [expr {100 * $placed_area * $final_growth / ([l_core_area $height] - $macro_area)}]]
-puts [format "outline: south leg %d rows, gaps %.1f um west and %.1f um between columns" \
-    [dict get $arrangement rows] [dict get $arrangement gap_west] [dict get $arrangement gap_column]]
+puts [format "outline: south leg %d rows, gaps %.1f um west and %.1f um between columns, channels %.1f um west and %.1f um south" \
+    [dict get $arrangement rows] [dict get $arrangement gap_west] [dict get $arrangement gap_column] \
+    [dict get $arrangement west_channel] $bank_channel]
 if {$l_area > $outline_limit_um2} { error "the L area exceeds 7 mm2" }
 
 # die, core and rows
@@ -201,14 +209,24 @@ foreach row [$block getRows] {
 set banks [lsort -command compare_names [get_line_banks]]
 set index 0
 foreach pair [dict get $arrangement pairs] {
-    lassign $pair x y
+    lassign $pair x y channel
     set lower [lindex $banks $index]
     set upper [lindex $banks [expr {$index + 1}]]
     place_macro -exact -macro_name [$lower getName] -orientation MX \
         -location [list [snap $x $site_width] [snap $y 0.42]]
     place_macro -exact -macro_name [$upper getName] -orientation R0 \
-        -location [list [snap $x $site_width] [snap [expr {$y + $bank_height + $bank_channel}] 0.42]]
+        -location [list [snap $x $site_width] [snap [expr {$y + $bank_height + $channel}] 0.42]]
     incr index 2
+}
+
+# Wires that leave a west channel turn north or south in front of it, as
+# densely as in a gap, so the placer keeps logic out of that strip.
+set mouth_x [expr {$core_margin + $bank_width + $macro_halo}]
+foreach pair [dict get $arrangement pairs] {
+    lassign $pair x y channel
+    if {$x != $core_margin} { continue }
+    create_blockage -soft -region [list $mouth_x [expr {$y + $bank_height - $macro_halo}] \
+        [expr {$mouth_x + $gap_per_channel}] [expr {$y + $bank_height + $channel + $macro_halo}]]
 }
 
 # The strip under the west column is reached only through the west gap, so
