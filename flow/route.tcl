@@ -40,6 +40,16 @@ proc report_slack {label} {
     }
 }
 
+# The extraction of the routed block reads 1.79 times the wire capacitance
+# that the kit's layer values give on the same routes, and the same
+# resistance, so the repair on the global routes takes the extracted load.
+set extracted_capacitance_ratio 1.79
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_wire_rc -signal -layer $layer
+    set_layer_rc -layer $layer \
+        -resistance [expr {[rsz::wire_signal_resistance [sta::cmd_scene]] * 1e-9}] \
+        -capacitance [expr {[rsz::wire_signal_capacitance [sta::cmd_scene]] * 1e6 * $extracted_capacitance_ratio}]
+}
 set_wire_rc -signal -layers {Metal2 Metal3}
 set_wire_rc -clock -layers {Metal4 Metal5}
 set_dont_use $dont_use_cells
