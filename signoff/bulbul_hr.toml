@@ -1,6 +1,9 @@
 include = ["signoff/bulbul_hr.limits.toml", "signoff/bulbul_hr.power.toml"]
 design = "design.json"
 
+# a flat block of this size needs longer than the tools' default time-outs
+patience = 3
+
 [vars]
 build = "build/bulbul_hr"
 layout = "place"
@@ -8,6 +11,12 @@ layout = "place"
 [files]
 synth = "$build/synth/bulbul_hr.v"
 def = "$build/$layout/bulbul_hr.def"
+gds = "$build/final/bulbul_hr.gds"
+
+# The kit's extra rules run on one core, and at this die size they would take
+# several hours; a release run includes them.
+[decks]
+extra_rules = false
 
 # The layout is written with the kit's own LEFs, whose via rules and TopMetal1 pitch differ from the copy that
 # sign-off takes by default, and a DEF only reads back against the LEFs that wrote it.
