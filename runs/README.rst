@@ -211,6 +211,42 @@ decided something.
      - not run
      - not run
      - 1.699
+   * - trees on 3da32f9, global route
+     - 3da32f9
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 69,360
+     - not run
+     - not kept
+   * - channel regions dropped after global placement
+     - 3da32f9
+     - global route
+     - 0.297 (worst of both)
+     - 0.00
+     - 0.100
+     - 1,450
+     - not run
+     - not kept
+   * - west channels 121.8 um, soft blockages at their mouths
+     - 3da32f9
+     - finish
+     - -0.632 / 0.267
+     - -44.32
+     - 0.064
+     - 531
+     - 0
+     - 1.797
+   * - global routes estimated with the extracted capacitance
+     - 3da32f9
+     - finish
+     - 0.410 / 0.827
+     - 0.00
+     - 0.086
+     - 635
+     - 0
+     - 1.829
 
 Overflow is that of a trial global route on the placed database, in tracks.
 DRC waits for detailed routing. Records:
@@ -223,6 +259,7 @@ DRC waits for detailed routing. Records:
 - :doc:`cts_first_trees`
 - :doc:`route_first_global`
 - :doc:`rtl_timing_refill_alignment`
+- :doc:`route_channel_ties`
 - :doc:`channel_pair_merge`
 - :doc:`signoff_logic_placed`
 
