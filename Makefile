@@ -124,6 +124,11 @@ runs/images/place.png: $(PLACE_DIR)/$(DESIGN).odb flow/image.tcl
 clean:
 	rm -rf $(BUILD_DIR)
 
+# the stage whose database CI and the equivalence and scan checks judge
+CI_LAYOUT ?= final
+EQUIV_STAGE ?= $(CI_LAYOUT)
+SCAN_SHIFT_STAGE ?= $(CI_LAYOUT)
+
 include tools/equiv.mk
 include tools/checks.mk
 include tools/sim.mk
@@ -133,18 +138,18 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 8
 CI_CHECKS ?= lock,design,bench,mutants
-CI_LAYOUT ?= place
+CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,antenna,slack
 
 .PHONY: ci ci-function ci-layout ci-early floorplan-check power-sources
 
-ci: ci-function $(CI_LAYOUT) equiv ci-layout floorplan-check ci-early xcheck scan-shift
+ci: ci-function finish equiv ci-layout floorplan-check ci-early xcheck scan-shift
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/function
 
 ci-layout: $(BUILD_DIR)/$(CI_LAYOUT)/$(DESIGN).odb
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=$(CI_LAYOUT) -j $(SIGNOFF_JOBS) --only macros,placement,grid \
-		--out $(SIGNOFF_OUT)/layout
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=$(CI_LAYOUT) -j $(SIGNOFF_JOBS) \
+		--only $(CI_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
 
 ci-early: $(PLACE_DIR)/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/$(DESIGN).def --out $(SIGNOFF_OUT)/early
