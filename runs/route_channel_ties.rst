@@ -138,7 +138,10 @@ A placement density of 0.56 in place of 0.62 spread the band and raised the
 overflow to 1,064 tracks (118% near the inner corner), with placed clk_pix at
 -0.148 ns. One soft blockage along the whole east edge of the west column, in
 place of one in front of each channel, gave 1,308 tracks (123% in the column
-gap) although placed clk_pix rose to +0.374 ns.
+gap) although placed clk_pix rose to +0.374 ns. Soft blockages half a gap deep
+at both ends of every south channel, added to those of the west channels,
+gave 1,001 tracks with placed clk_pix at -0.030 ns and extracted setup at
++0.089 ns.
 
 Not checked
 -----------
