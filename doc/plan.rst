@@ -210,11 +210,14 @@ Read path
 The macro's clock-to-output delay at the slow corner is 5.15 to 5.46 ns over
 its Liberty table. That leaves too little of the cycle for logic, so each bank
 output goes straight into a register with nothing in between, and the word
-crosses the block in the following cycle. During placement every register
-whose D pin an SRAM output drives is held in a region over its pair's pin
-channel, 1,344 registers in 11 channels (run record "Read registers in the
-pin channels"). The SRAMs are clocked ahead of these registers (see Clock
-trees).
+crosses the block in the following cycle. During global placement every
+register whose D pin an SRAM output drives is held in a region over its pair's
+pin channel, 1,344 registers in 11 channels (run record "Read registers in the
+pin channels"). The regions are dropped once these registers are placed, so
+that the tie cells, hold delays and write-data buffers of the SRAM pins are
+legalized beside their pins and not at the channel ends (run record "First
+clean route: tie cells back in the channels"). The SRAMs are clocked ahead of
+these registers (see Clock trees).
 
 .. list-table:: Bank read at the slow corner (1.08 V, 125 C)
    :header-rows: 1
@@ -403,9 +406,11 @@ below the top of the south leg, so their channels open into the west gap. The
 other four pairs stand in the south leg in two rows of two columns, and each
 channel opens east into a north-south gap that leads to the band along the
 notch's south edge. The previous frame's refill pins enter through the west
-gap, and the next frame's through the first column gap. The strip under the
-west column can only be reached through the west gap, so a placement blockage
-keeps logic out of it. The vector rows form one pair with a 52.5 um channel
+gap, and the next frame's through the first column gap. The west channels take
+the height that the column leaves free, 121.8 um against 98 um in the south
+leg, because all their wires leave at the east end, and a soft placement
+blockage one gap wide (112 um) stands in front of each west channel's mouth.
+The vector rows form one pair with a 52.5 um channel
 (150 wires) at the north end of the band against the notch's west edge. There
 they sit next to the candidate unit and clear of the west column's channel
 exits.
@@ -417,7 +422,7 @@ exits.
    * - Item
      - Value
    * - channel, 280 wires on Metal3 and Metal5 at 0.42 um pitch and 60% use
-     - 98.0 um
+     - 98.0 um (121.8 um in the west column)
    * - pair height, ``2 × 118.78 + 98``
      - 335.56 um
    * - pair step with a 10 um gap between backs
@@ -826,10 +831,14 @@ slow and fast corners.
 The records are "Read words merged in the channels" (1), "Refill and
 alignment paths closed in the RTL" (2) and "Clock trees on the placed
 design" (3). The worst paths left after placement come from placement and
-not from logic depth. A global route on the trees of 0475711 overflows by
-66,309 tracks, mostly at the east ends of the west column's pin channels, so
-the block has not been routed and has no timing on extracted wires yet (run
-record "First global route on the clock trees").
+not from logic depth. The first global routes overflowed by 66,000 to 73,000
+tracks at the west column's channel exits (run record "First global route on
+the clock trees"). With the channel regions dropped after placement, the wider
+west channels and the router's estimate scaled to the extracted capacitance,
+the global route of 452b17d ends 635 tracks over the adjusted capacity, all on
+edges with free tracks, and detailed routing ends with no violation. On
+extracted wires setup is met by +0.410 ns and hold by +0.086 ns (run record
+"First clean route: tie cells back in the channels").
 
 .. toctree::
    :hidden:
