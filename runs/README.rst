@@ -248,8 +248,8 @@ decided something.
      - 0
      - 1.829
 
-Overflow is that of a trial global route on the placed database, in tracks.
-DRC waits for detailed routing. Records:
+Overflow is that of the global route, in tracks over the adjusted capacity,
+and DRC is the router's count after detailed routing. Records:
 
 - :doc:`outline_from_scan_netlist`
 - :doc:`pdn_metal5_core_straps`
