@@ -262,6 +262,7 @@ and DRC is the router's count after detailed routing. Records:
 - :doc:`route_channel_ties`
 - :doc:`channel_pair_merge`
 - :doc:`signoff_logic_placed`
+- :doc:`signoff_first_full`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.
