@@ -140,7 +140,7 @@ SIGNOFF_JOBS ?= 8
 CI_CHECKS ?= lock,design,bench,mutants
 CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,antenna,slack
 
-.PHONY: ci ci-function ci-layout ci-early floorplan-check power-sources
+.PHONY: ci ci-function ci-layout ci-early floorplan-check power-sources signoff
 
 ci: ci-function finish equiv ci-layout floorplan-check ci-early xcheck scan-shift
 
@@ -156,6 +156,10 @@ ci-early: $(PLACE_DIR)/$(DESIGN).odb
 
 floorplan-check: $(PLACE_DIR)/$(DESIGN).odb
 	FLOORPLAN_DEF=$(PLACE_DIR)/$(DESIGN).def $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the whole sign-off run on the routed design, with the project's own checks
+signoff: finish equiv floorplan-check xcheck scan-shift
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=final -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
 
 # sign-off's feed points, from the power grid of the layout
 power-sources: $(PDN_DIR)/$(DESIGN).odb scripts/power_sources.tcl
