@@ -73,8 +73,8 @@ the registered ports and the scan chain capacity. These figures are derived in
      - ``rst_fab_n`` is released synchronously to ``clk_fab`` by the system,
        and the AHB front end uses it directly with recovery and removal
        timed.
-     - bench run ``fabreset``; the recovery and removal checks at sign-off
-       are still open (no routed layout yet)
+     - bench run ``fabreset``, and sign-off's recovery and removal checks on
+       the routed design (run record "First whole sign-off run")
    * - 6
      - A dropped beat carrying end-of-line left the line count one behind for
        the rest of the frame. A pixel reset in mid-refill restarted the word
@@ -103,8 +103,10 @@ the registered ports and the scan chain capacity. These figures are derived in
        bank registers, since a fetch never reads both. Held in the channel,
        the merge gates cut the overflow by less than 2% and cost 1.2 ns of
        placed timing, so they are placed freely.
-     - global route in the run records (runs/); still open, the route
-       overflows
+     - global and detailed route in the run records: with the channel
+       regions dropped after placement and wider west channels the route has
+       no violation (run record "First clean route: tie cells back in the
+       channels")
    * - 8
      - At the low cell estimate, 63% asked for ``H`` of about 1.96 mm while
        the planned stack of pairs alone was about 2.01 mm tall. A die of 4.5
@@ -115,8 +117,9 @@ the registered ports and the scan chain capacity. These figures are derived in
        from the netlist, within 7 mm2. A shortfall against 63% is reported
        with its cause.
      - utilization in the floorplan and scan check on the placed design:
-       54% for the base, short of 63% because the channels and gaps that
-       routing needs set the outline; the final revision is not placed yet
+       55.0% for the base, short of 63% because the channels and gaps that
+       routing needs set the outline; the final revision is not placed yet,
+       so its figure is still open
    * - 9
      - A refusal decided from ``ahb_wdata`` in the data phase had
        10.0 − 0.3 − 5.0 − 5.0 = −0.3 ns before any logic.
@@ -124,8 +127,9 @@ the registered ports and the scan chain capacity. These figures are derived in
      - COMMIT has an address of its own, and the refusal is decided in the
        address phase from the address, BUSY and the synchronized
        PIX_IN_RESET.
-     - bench run ``registers`` (ERROR in two cycles); the timing of
-       ``ahb_resp`` at sign-off is still open
+     - bench run ``registers`` (ERROR in two cycles), and the timing of
+       ``ahb_resp`` in sign-off's slack check (run record "First whole
+       sign-off run")
    * - 10
      - A refill stream starts one frame early or late and stays out of step
        with the pixel stream. Every frame is then processed against lines of
