@@ -23,10 +23,10 @@ resets. The commands and their options are kept in the tools folder.
      - the ten runs on the RTL built with ``N_CAND`` = 4
      - as for ``make sim``
    * - ``make equiv``
-     - the netlist of the placed database against the RTL
+     - the netlist of the routed database against the RTL
      - the checker does not prove the two equal (any exit but 0)
    * - ``make scan-shift``
-     - the netlist of the placed database in shift mode
+     - the netlist of the routed database in shift mode
      - a scan output does not repeat its scan input after exactly the
        chain's length, or a chain cannot be traced
    * - ``make xcheck``
@@ -172,21 +172,24 @@ remain and are not caught by any test:
 Equivalence
 -----------
 
-The netlist written from the placed database, after the scan chains are
-stitched, is proved equal to the RTL. The scan outputs are removed from both
+The netlist written from the routed database (``EQUIV_STAGE``, by default the
+stage that CI judges, ``final``) is proved equal to the RTL. The scan outputs are removed from both
 sides and ``scan_en`` is held at 0, so the proof covers the functional mode.
 Both clocks are declared, registers are matched by the checker rather than by
 name, and the 22 SRAMs are compared at their pins. The checker does not look
 for glitches on clocks and resets. The proof passed on the placed netlists
 after the refill change (run record "Refill and alignment paths closed in the
 RTL") and after the pair merge (run record "Read words merged in the
-channels"). Only the checker's exit status 0 counts as a pass.
+channels"), and on the routed netlist of 452b17d, whose fill cells, antenna
+diodes and jumpers the checker sets aside. Only the checker's exit status 0
+counts as a pass.
 
 Scan shift
 ----------
 
-The netlist is written from the placed database, after the chains have been
-stitched. The simulation holds ``scan_mode`` and ``scan_en`` at 1 and both
+The netlist is written from the routed database (``SCAN_SHIFT_STAGE``, by
+default ``final``), so the clock tree, the hold buffers and the antenna cells
+are in it. The simulation holds ``scan_mode`` and ``scan_en`` at 1 and both
 resets high, and drives both clock ports from one 40 ns scan clock, as in the
 shift constraints. Every flop starts at a random value. Each scan input gets
 a pseudo-random stream of its own (a 16-bit LFSR with a seed for each chain),
@@ -211,10 +214,14 @@ Standard cells are modelled from the kit's slow Liberty file. The clock gate
 passes ``GATE`` or ``SCE``. The SRAMs use the kit's functional models. They
 are on no chain.
 
-The make variables ``SCAN_SHIFT_STAGE`` (default ``place``) and
+The make variables ``SCAN_SHIFT_STAGE`` (default ``final``) and
 ``SCAN_SHIFT_SEED`` (default 1) select the database and the random start
 state. ``SCAN_NETLIST_EDIT`` names a script that edits a copy of the netlist
 before it is simulated.
+
+On the routed database of 452b17d all 16 chains pass: chains 0 to 13 hold
+1,236 flops, chain 14 holds 1,234 and the fabric chain 15 holds 197, none
+inverted. The table gives the first run, on a placed database.
 
 .. list-table:: Placed database of 148a59f, seed 1
    :header-rows: 1
