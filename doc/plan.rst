@@ -454,8 +454,9 @@ Size
 The requirements plan about 105,000 placed cells, with ``N_CAND`` to be set
 between 4 and 8 after trial synthesis. At ``N_CAND`` = 8, the top of that
 range, the block has the counts below. ``N_CAND`` stays at 8, and the
-corrected planned size is the placed count of 77,202 cells. No logic was
-added or removed to reach a size.
+corrected planned size is the placed count, 77,202 cells at placement and
+88,652 in the routed design with its clock trees and hold buffers (run record
+"First whole sign-off run"). No logic was added or removed to reach a size.
 
 .. list-table:: Cell counts on 9059082
    :header-rows: 1
@@ -774,6 +775,24 @@ holds the 197 flops of the fabric domain, and chains 0 to 14 share the 18,538
 flops of the pixel domain. The longest chain has 1,236 flops (62% of the
 limit) on 9059082, and would have about 1,340 if all of the final revision's
 8% were flops.
+
+RTL freeze
+----------
+
+The RTL is ready to freeze: it is complete at full size, meets timing after
+routing at every corner in both modes, and has passed every check of a whole
+sign-off run but the record of its first figures (run record "First whole
+sign-off run"). From now on an RTL change needs a reason from a report, a
+review row or a failing test.
+
+The outline for freezing is the larger of the two that the floorplan step
+computes. 63% utilization with the final revision's cells, the base's placed
+area plus 8%, asks for a height of 2,229 um. The SRAM arrangement with
+routable channels asks for 2,265 um, so it sets the outline. In whole rows
+that is a die of 3,175.68 x 2,268.00 um with a 1,587.84 x 1,134.00 um notch,
+5.40 mm2 of L, within the 7 mm2 of the requirements. The die rectangle is
+7.20 mm2, but the notch is blocked on every layer and belongs to the
+motion-compensation block.
 
 Revisions
 ---------
