@@ -137,7 +137,7 @@ include tools/sim.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 8
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,antenna,slack
 
 .PHONY: ci ci-function ci-layout ci-early floorplan-check power-sources signoff
