@@ -247,6 +247,15 @@ decided something.
      - 635
      - 0
      - 1.829
+   * - whole sign-off run
+     - 452b17d
+     - sign-off, extracted
+     - 0.476 (func slow)
+     - 0.00
+     - 0.107 (fast)
+     - 635
+     - 0
+     - 1.829
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:
