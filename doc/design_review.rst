@@ -117,7 +117,7 @@ the registered ports and the scan chain capacity. These figures are derived in
        from the netlist, within 7 mm2. A shortfall against 63% is reported
        with its cause.
      - utilization in the floorplan and scan check on the placed design:
-       55.0% for the base, short of 63% because the channels and gaps that
+       54.4% for the base, short of 63% because the channels and gaps that
        routing needs set the outline; the final revision is not placed yet,
        so its figure is still open
    * - 9

@@ -374,10 +374,10 @@ and takes the larger.
      - 5.40 mm2
    * - core less SRAMs, ``5.076 − 1.963``
      - 3.114 mm2
-   * - placed standard-cell area, base
-     - 1.699 mm2
-   * - placed utilization, base
-     - 54.6%
+   * - placed standard-cell area, base (452b17d)
+     - 1.695 mm2
+   * - placed utilization, base (452b17d)
+     - 54.4%
    * - utilization, final revision with 8% more cells (estimate)
      - about 59%
 
