@@ -24,9 +24,16 @@ assumed TopMetal2 straps cross the block's TopMetal1 straps. The run took
             error run: runs/signoff.csv has no row for bulbul_hr: run once with --record, and commit it
     SIGNOFF FAIL bulbul_hr (not signed off): 29 passed; failed: record
 
-Every check but one passed. The record check fails because the project had no
-recorded figures yet, so the next whole run is made with ``--record`` and its
-``runs/signoff.csv`` is committed.
+Every check but one passed. The record check failed because the project had
+no recorded figures yet. A second whole run with ``--record`` on the same
+database gave SIGNOFF PASS and wrote ``runs/signoff.csv``, which was
+committed, and a third run held the figures to it::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bulbul_hr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The database was rebuilt from a clean checkout by CI's flow, and its placed
+and final DEFs came out byte for byte the same as the one signed off.
 
 .. list-table:: Main figures
    :header-rows: 1
