@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route finish image route-image clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish image route-image clean handoff FORCE
 
 include tools/tools.mk
 
@@ -111,6 +111,41 @@ runs/images/route.png: $(FINAL_DIR)/$(DESIGN).gds flow/gds.py
 	mkdir -p $(@D)
 	STAGE_DIR=$(FINAL_DIR) $(PYTHON_EXE) flow/gds.py $@
 	$(MAGICK) $@ -colors 32 $@
+
+# hand-off views: abstract, timing models for each corner, and the final layout, netlist, parasitics and constraints
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+VIEW_CORNERS := slow typical fast
+HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) \
+	$(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef \
+	$(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/$(DESIGN).pins
+
+handoff: $(HANDOFF_FILES)
+
+# the models are written from constraints without driving cells, which a model would count into every arc
+$(HANDOFF_DIR)/view.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/$(DESIGN).odb $(HANDOFF_DIR)/view.sdc flow/views.tcl
+	STAGE_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_DIR)/view.sdc $(pnr_command) flow/views.tcl \
+		> $(HANDOFF_DIR)/$*.log 2>&1
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN)_slow.lib
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_DIR)/%: $(FINAL_DIR)/% $(FINAL_DIR)/$(DESIGN).odb
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_func.sdc: $(FLOW_SDC)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).pins: $(FLOORPLAN_DIR)/$(DESIGN).odb
+	cp $(FLOORPLAN_DIR)/$(DESIGN).pins $@
 
 # layout picture from the placed DEF
 image: runs/images/place.png
