@@ -92,3 +92,10 @@ max = 40
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline, frozen with the RTL: the 1.4:1 rectangle, notch included, whose L core
+# less the SRAMs holds the final revision's placed cells at 63% utilization
+# (about 58% with the base); height about 2,230 um in whole rows
+[[goal]]
+figure = "die_area_um2"
+max = 6965000
