@@ -243,7 +243,8 @@ with ``H`` the frame's HEIGHT and ``b = c / 8``:
    ``c`` is even, Cr of its pair when ``c`` is odd.
 
 4. Score. ``sad_k = sum over j of |P[j].y - N[j].y|`` (0 to 1,275), and
-   ``score_k = sad_k``.
+   ``score_k = sad_k`` in the base. The final revision adds a chroma term
+   (see Final revision).
 
 5. Weight. ``w_k = max(0, BASE - min(15, score_k >> SHIFT)) + (bg_k ? BONUS :
    0)``, from 0 to 30. ``bg_k`` is 1 for candidates 1 and 5, for candidate 2
@@ -258,9 +259,6 @@ with ``H`` the frame's HEIGHT and ``b = c / 8``:
    With ``W`` the sum of all weights, the output is the first candidate in
    that order whose running sum of weights ``S`` satisfies ``2 S >= W``. With
    every weight 0 that is the first candidate in the order.
-
-In the final revision, step 4 becomes ``score_k = sad_k + ((CSCALE * csad_k)
->> 4)``, where ``csad_k`` is the sum over ``j`` of ``|P[j].c - N[j].c|``.
 
 Refill streams
 --------------
@@ -372,8 +370,8 @@ with its snapshot of them and returns to the reset values at a pixel reset.
      - CSCALE
      - RW in the final revision
      - 0
-     - bits 3:0 CSCALE in the final revision; reads 0 and ignores writes in the
-       base
+     - bits 3:0 CSCALE in the final revision (see Final revision); reads 0
+       and ignores writes in the base
    * - 0x018
      - COMMIT
      - WO, RO
@@ -524,3 +522,143 @@ the 25 MHz scan clock. Clock gates are then enabled through their test enable
 and the reset synchronizer is bypassed, so that ``rst_pix_n`` reaches the
 registers directly. There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``,
 with at most 2,000 flops each. The fabric domain has a chain of its own.
+
+Final revision
+--------------
+
+The final revision adds a chroma term to each candidate's score in step 4 of
+Processed pixel. Everything else seen at the ports and in the registers is as
+in the base, the latency of 32 cycles included. ID bits 7:0 read 0x01 in the
+final revision, so ID reads 0x4842_0101.
+
+Scale register
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 8 14 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x014
+     - CSCALE
+     - RW
+     - 0x0000_0000
+     - bits 3:0 CSCALE, the weight of the chroma sum in 1/16 (0 to 15/16);
+       bits 31:4 read 0 and ignore writes
+
+CSCALE is a staging register like PHASE and WEIGHT. A COMMIT copies it into
+the hold register with the others, and the pixel domain takes it at the first
+``sof`` at which it sees the request, as described in COMMIT and the
+snapshot. Every pixel of a frame is scored with the CSCALE of that frame's
+snapshot, and a write to CSCALE without a COMMIT changes no output pixel. A
+fabric reset returns the staging CSCALE to 0, and a pixel reset returns the
+snapshot's CSCALE to 0.
+
+Chroma samples
+~~~~~~~~~~~~~~
+
+The output pixel at column ``c`` has the type Cb when ``c`` is even and Cr
+when ``c`` is odd. Each of the ten fetched pixels of a candidate (``P[j]``
+and ``N[j]``, ``j`` from -2 to 2) supplies the sample of that type from its
+own Cb/Cr pair, whatever the parity of its own column. The pixel at column
+``x``, after the column clamp of step 3, belongs to the pair of columns
+``2 floor(x / 2)`` and ``2 floor(x / 2) + 1``. The pair's Cb is the chroma
+byte stored with its even column and its Cr the byte stored with its odd
+column. In refill word ``w`` these are bits 15:8 (Cb) and 31:24 (Cr) for
+columns ``4 w`` and ``4 w + 1``, and bits 47:40 (Cb) and 63:56 (Cr) for
+columns ``4 w + 2`` and ``4 w + 3``. ``P[j].c`` and ``N[j].c`` are therefore
+always samples of the same type, and the chroma of ``ip_data`` takes no part
+in the score.
+
+As an example, PHASE 128 and the candidate vector (+2, 0) pixels (``vx`` =
+8, ``vy`` = 0) give ``dxp`` = -1 and ``dxn`` = +1. In the table,
+Cb(96) stands for the Cb sample of the pair at columns 96 and 97.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 23 23 23 23
+
+   * - ``j``
+     - ``P[j]``, ``c`` = 100
+     - ``N[j]``, ``c`` = 100
+     - ``P[j]``, ``c`` = 101
+     - ``N[j]``, ``c`` = 101
+   * - -2
+     - column 97, Cb(96)
+     - column 99, Cb(98)
+     - column 98, Cr(98)
+     - column 100, Cr(100)
+   * - -1
+     - column 98, Cb(98)
+     - column 100, Cb(100)
+     - column 99, Cr(98)
+     - column 101, Cr(100)
+   * - 0
+     - column 99, Cb(98)
+     - column 101, Cb(100)
+     - column 100, Cr(100)
+     - column 102, Cr(102)
+   * - 1
+     - column 100, Cb(100)
+     - column 102, Cb(102)
+     - column 101, Cr(100)
+     - column 103, Cr(102)
+   * - 2
+     - column 101, Cb(100)
+     - column 103, Cb(102)
+     - column 102, Cr(102)
+     - column 104, Cr(104)
+
+Score
+~~~~~
+
+Every quantity is an unsigned integer, and the score is exact apart from the
+truncation of the shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 20 10
+
+   * - Quantity
+     - Definition
+     - Range
+     - Bits
+   * - ``cd_j``
+     - ``|P[j].c - N[j].c|``
+     - 0 to 255
+     - 8
+   * - ``csad_k``
+     - sum over ``j`` of ``cd_j``
+     - 0 to 1,275
+     - 11
+   * - ``cprod_k``
+     - ``CSCALE * csad_k``
+     - 0 to 19,125
+     - 15
+   * - ``cterm_k``
+     - ``cprod_k >> 4``, rounded towards zero
+     - 0 to 1,195
+     - 11
+   * - ``score_k``
+     - ``sad_k + cterm_k``
+     - 0 to 2,470
+     - 12
+
+Every width holds its full range, so nothing saturates in the score. The
+weight of step 5 takes this 12-bit ``score_k`` unchanged, and its
+``min(15, score_k >> SHIFT)`` is the only limit applied. The chroma term
+changes only the weights, so the output is still one of the ``m_k`` of step
+6. For example,
+``sad_k`` = 100, ``csad_k`` = 300 and CSCALE 5 give ``cterm_k`` = 93 and
+``score_k`` = 193, which with the reset WEIGHT (BASE 8, SHIFT 6) gives a
+weight of 5 before the bonus, where the base gives 7. At CSCALE 15 a
+``csad_k`` of 1 adds nothing.
+
+With CSCALE 0 the chroma term is 0 and ``score_k = sad_k``. The final
+revision then gives the same output pixels as the base for every input,
+at reset and whenever CSCALE is 0, and differs from the base only in ID bits
+7:0 and in the CSCALE register itself.
