@@ -43,6 +43,43 @@ delays. Both SRAMs have slow, typical and fast views, so no instance needs the
 larger derate that a typical-only view would take. Clocks are ideal until the
 clock tree is built and propagated after it.
 
+Clock tree limits
+-----------------
+
+The built trees are held to the limits below at the slow corner, with
+propagated clocks and the derates above. An arrival is the rising edge at a
+clock pin, early and late averaged. Clock gates and SRAMs are not counted as
+registers. The read registers of an SRAM are those that its data outputs
+reach through buffers, inverters and delay cells alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Figure
+     - Limit (ns)
+   * - skew of each clock, latest register arrival less earliest
+     - at most 0.25
+   * - advance of each SRAM's clock pin on each of its read registers
+     - 0.30 to 3.00
+
+The skew limit is the bound that the trees are built to (:doc:`plan`,
+section Clock trees). Insertion delay has no limit, because every port
+budget counts from the mean register arrival of its clock and moves with it.
+
+The advance is credited in the bank read table (:doc:`plan`, section Read
+path), which counts 0.56 ns and leaves 0.74 ns at the largest clock-to-output
+of 5.46 ns. The least advance is half of the 0.6 ns that the clock tree stage
+aims at, which is also the least gain that the stage accepts when it moves a
+branch. At 0.30 ns the read path keeps 0.48 ns at the largest clock-to-output,
+and the SRAM inputs need at most 0.3 ns more hold delay than planned, which
+hold repair adds. The most advance follows from the SRAM inputs, which keep at
+least 2.5 ns of setup at the planned advance (:doc:`plan`, section Input
+hold), so their setup is met up to about 3.0 ns. At the fast corner the
+advance is a little under half of that at the slow corner, so an advance of
+3.0 ns is about 1.3 ns there, below the SRAM's least clock-to-output of
+1.85 ns at that corner, and the read registers keep their hold.
+
 Port budgets
 ------------
 
