@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and reported only the faults that they
-could show with a failing case. Rows 1 to 9 come from that review and rows 10
-to 15 from a second review of the corrected plan. The plan was fixed for each
+could show with a failing case. Rows 1 to 9 come from that review, rows 10
+to 15 from a second review of the corrected plan, and rows from 16 on from a
+review of the routed design. The plan was fixed for each
 of them. A row whose test or run does not pass yet is marked as still open.
 
 The reviewers recomputed and found sound the SRAM areas, the read-path margin
@@ -182,3 +183,14 @@ the registered ports and the scan chain capacity. These figures are derived in
      - Every line other than exactly 1,024 pixels is a framing error, and its
        incomplete block passes through.
      - bench run ``framing``
+   * - 16
+     - The clock tree stage printed the arrivals of registers and SRAMs with
+       no limit, so a tree that lost the SRAM advance counted in the read
+       path, or spread its registers past the tree's bound, failed no check.
+     - medium
+     - The clock tree check holds the register skew of each clock to
+       0.25 ns and the advance of each SRAM on each of its read registers to
+       0.30 to 3.00 ns at the slow corner (:doc:`plan_timing`, section Clock
+       tree limits).
+     - ``make clock-tree-check`` on the routed design, and its failing case
+       (:doc:`verification`, section Clock trees)
