@@ -194,3 +194,17 @@ the registered ports and the scan chain capacity. These figures are derived in
        tree limits).
      - ``make clock-tree-check`` on the routed design, and its failing case
        (:doc:`verification`, section Clock trees)
+   * - 17
+     - Two pixel resets a few ``clk_fab`` cycles apart, with COMMIT written
+       as soon as PIX_IN_RESET falls after the first. The request rises at
+       the edge that registers the second reset. The synchronizers of the
+       request and of the fabric's view of the reset resolve one ``clk_pix``
+       edge in opposite ways, the pixel side arms, and takes at its next
+       ``sof`` a COMMIT that STATUS reports as CANCELLED.
+     - medium
+     - The pixel side arms only on a request seen low at a later edge than
+       the fabric's view of its reset (one register). The outcome of
+       overlapping resets is specified in :doc:`interface`, section Pixel
+       resets and COMMIT.
+     - ``make sim-crossing`` (:doc:`verification`, section Configuration
+       crossing); the top-level testbench does not check the table's rows yet

@@ -424,10 +424,12 @@ reads 1 from the next cycle. The written data are ignored.
 
 The pixel domain takes the hold register at the first ``sof`` at which it sees
 the request, and that frame is the first to use it. It then acknowledges, and
-BUSY returns to 0 once request and acknowledge are both low again. A request
-that the pixel domain has not taken when it is reset is cancelled: BUSY
-returns to 0 and CANCELLED is set. The hold register has no reset and changes
-only when a COMMIT is accepted.
+BUSY returns to 0 once request and acknowledge are both low again. A COMMIT
+is pending from its data phase until the fabric sees the acknowledge, at the
+second ``clk_fab`` edge after the ``sof`` that took it. A pixel reset cancels a
+pending COMMIT: BUSY returns to 0 and CANCELLED is set (section Resets gives
+every case). The hold register has no reset and changes only when a COMMIT is
+accepted.
 
 A fabric reset returns the fabric registers to their reset values and drops
 the request. The pixel domain keeps its snapshot. A pixel reset returns the
@@ -493,9 +495,9 @@ Resets
 Each domain has its own reset, asserted asynchronously. ``rst_fab_n`` is
 released synchronously to ``clk_fab`` by the system and must stay low for at
 least four ``clk_pix`` cycles, so that the pixel side of both handshakes sees
-it. ``rst_pix_n`` is released
-inside the block through a reset synchronizer, two ``clk_pix`` edges after
-the pin rises. The pixel domain counts as in reset until then.
+it. ``rst_pix_n`` must stay low for at least one ``clk_pix`` cycle. It is
+released inside the block through a reset synchronizer, two ``clk_pix`` edges
+after the pin rises. The pixel domain counts as in reset until then.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +515,79 @@ the pin rises. The pixel domain counts as in reset until then.
      - returns the registers and counter copies to their reset values and
        drops a pending request; the pixel domain keeps its snapshot and its
        traffic runs on
+
+Pixel resets and COMMIT
+~~~~~~~~~~~~~~~~~~~~~~~
+
+PIX_IN_RESET rises at the second ``clk_fab`` edge after ``rst_pix_n`` falls
+and falls at the fourth ``clk_fab`` edge after the pixel domain leaves reset.
+Either edge can come one ``clk_fab`` cycle later, because the level passes a
+synchronizer. A second pixel reset that begins before the third ``clk_fab``
+edge after the pixel domain leaves the first keeps PIX_IN_RESET at 1 without
+a break.
+
+A COMMIT that is pending in a cycle in which PIX_IN_RESET is 1 is cancelled.
+BUSY returns to 0 one cycle after PIX_IN_RESET rises and CANCELLED reads 1
+from the cycle after that. A cancelled COMMIT never reaches an output pixel,
+and the pixel domain never takes it after the reset. After a pixel reset the
+pixel domain works with the reset values until it takes a COMMIT that was
+accepted after PIX_IN_RESET fell. These rules hold for any number of pixel
+resets, however close together. The table gives the cases of two pixel
+resets, R1 and R2, with one COMMIT, as STATUS and the output show them once
+both resets are over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 10 10 38
+
+   * - COMMIT
+     - BUSY
+     - PIX_RESET
+     - CANCELLED
+     - Settings
+   * - none pending in either reset
+     - 0
+     - 1
+     - unchanged
+     - reset values
+   * - pending when PIX_IN_RESET rises for R1
+     - 0
+     - 1
+     - 1
+     - reset values; no output pixel uses the COMMIT
+   * - accepted after PIX_IN_RESET falls for R1 and still pending when it
+       rises for R2, including a request raised in the very cycle that R2
+       is registered
+     - 0
+     - 1
+     - 1
+     - reset values; no output pixel uses the COMMIT
+   * - accepted after PIX_IN_RESET falls for R1 and acknowledged before it
+       rises for R2
+     - 0
+     - 1
+     - unchanged
+     - the frames from the ``sof`` that took it up to R2 use it; reset values
+       after R2
+   * - address phase while PIX_IN_RESET is 0, data phase in the cycle in
+       which PIX_IN_RESET rises
+     - 0
+     - 1
+     - 1
+     - the request is never raised; reset values
+   * - address phase while PIX_IN_RESET is 1
+     - 0
+     - 1
+     - unchanged
+     - ERROR, nothing changes; reset values
+   * - taken at a ``sof`` shortly before R1 or R2
+     - 0
+     - 1
+     - 1 when ``rst_pix_n`` falls before the first ``clk_fab`` edge after
+       the ``clk_pix`` edge that registers the ``sof`` beat, else unchanged
+       (in silicon also 1 when it falls before the second)
+     - reset values; the frame's pixels are still in the pipeline and are
+       dropped, so no output pixel uses the COMMIT
 
 Scan
 ----

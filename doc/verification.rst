@@ -34,6 +34,13 @@ resets. The commands and their options are kept in the tools folder.
        traffic and each reset alone
      - ``px_valid``, ``rf_prev_ready``, ``rf_next_ready``, ``ahb_readyout``
        or ``ahb_resp`` is unknown at a sample
+   * - ``make sim-crossing``
+     - the register file and the configuration crossing with synchronizers
+       that resolve a late change either way, through 40,000 trials of two
+       pixel resets and one COMMIT
+     - a COMMIT reported CANCELLED is in use after the resets, a COMMIT is
+       neither taken nor cancelled, CANCELLED is set with no COMMIT, BUSY
+       stays 1, or the log has no ``CROSSING PASS``
 
 Testbench
 ---------
@@ -336,12 +343,69 @@ Seeds 2 and 3 pass as well.
 The run failed with 15 unknown samples of ``px_valid``, all in the first
 reset, the first at 51.6 ns.
 
+Configuration crossing
+----------------------
+
+A zero-delay simulation resolves every synchronizer the same way, so the
+top-level testbench never sees two synchronizers disagree about one clock
+edge. The crossing bench (``tests/crossing_tb.sv``) runs ``hr_regs``,
+``hr_cfg_sync`` and ``rst_sync`` with a synchronizer model
+(``tests/cdc_sync_random.sv``) that passes the old or the new value at random
+when its input changed less than 1 ns before the edge. The window is far
+wider than a real flop's, so that rare orders show up within a short run.
+
+The clocks run at 6.45 ns and 10 ns with an offset of 1.7 ns. Every trial
+writes a new PHASE, then gives two pixel resets of 6.45 to 40 ns with one
+COMMIT. In even trials the COMMIT falls at a random time within 160 ns and the
+resets are up to 90 ns apart. In odd trials the COMMIT is written as soon as
+PIX_IN_RESET falls after the first reset, and the second reset follows within
+120 ns. The pixel side sees a ``sof`` in every cycle, in half of them or in
+about one of seven, in turn. After 1.5 us the bench compares CANCELLED and BUSY with the
+snapshot that the pixel side holds.
+
+.. list-table:: Seed 1, 40,000 trials
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Count
+     - Present RTL
+     - Failing case
+   * - COMMITs accepted
+     - 27,678
+     - 27,678
+   * - reported CANCELLED
+     - 12,804
+     - 12,831
+   * - in use after the resets
+     - 3,788
+     - 3,806
+   * - trials that fail
+     - 0
+     - 18
+
+``tests/cases/arm_on_the_reset_edge.patch`` is the failing case. It restores
+the earlier arming rule, under which the pixel side armed at the edge at
+which it saw both the fabric's view of its reset and the request low::
+
+    make sim-crossing CROSSING_PATCH=tests/cases/arm_on_the_reset_edge.patch
+
+Each of its 18 failing trials is a COMMIT that was reported CANCELLED while
+the pixel side used it. With the synchronizer of the RTL in place of the model,
+the failing case passes, as the top-level testbench does. Seeds 2 and 3 pass
+on the present RTL and fail on the failing case.
+
+The bench checks the finding and the absence of a lost or stuck COMMIT. It
+does not check the timing of each row of the table in :doc:`interface`,
+section Pixel resets and COMMIT, and the top-level testbench does not check
+those rows yet.
+
 Known weaknesses
 ----------------
 
-- When two pixel resets follow each other within a few ``clk_fab`` cycles, a
-  COMMIT request that the pixel side has already taken can still be reported
-  as CANCELLED in STATUS.
+- ``rst_pix_n`` must stay low for at least one ``clk_pix`` cycle. A shorter
+  pulse can reach the pixel side before the fabric's view of an earlier reset
+  has left its synchronizers. The testbenches use pulses of one or more
+  ``clk_pix`` cycles.
 - A fabric reset must last at least about four ``clk_pix`` cycles, since the
   pixel side sees it only through a synchronized copy. The testbench uses
   resets of three to five ``clk_fab`` cycles.

@@ -28,6 +28,7 @@ module hr_cfg_sync
   logic    request_pix;
   logic    acknowledge;
   logic    acknowledge_fab;
+  logic    reset_seen;
   logic    request_armed;
   logic    take;
   config_t hold;
@@ -113,13 +114,18 @@ module hr_cfg_sync
   // pixel side
   assign take = pixel_sof & request_pix & request_armed & ~acknowledge & ~fabric_in_reset;
 
+  // The request must be seen low at a later edge than the fabric's view of the reset. The two synchronizers can
+  // resolve a request raised in the cycle that registers the reset in opposite ways, and a same-edge arm would then
+  // take a request that the fabric cancels.
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
+      reset_seen <= 1'b0;
       request_armed <= 1'b0;
       acknowledge <= 1'b0;
       pixel_config <= CONFIG_RESET;
     end else begin
-      request_armed <= request_armed | (~pixel_running_at_fabric & ~request_pix);
+      reset_seen <= reset_seen | ~pixel_running_at_fabric;
+      request_armed <= request_armed | (reset_seen & ~request_pix);
       acknowledge <= (acknowledge | take) & request_pix & ~fabric_in_reset;
       if (take) begin
         pixel_config <= hold;
