@@ -6,7 +6,7 @@ CHECK_CELL_LIB := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 CHECK_SRAM_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(MACROS),$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v)
 
-.PHONY: scan-shift xcheck
+.PHONY: scan-shift xcheck sim-crossing
 
 # scan shift
 SCAN_SHIFT_STAGE ?= place
@@ -66,3 +66,25 @@ xcheck: $(XCHECK_RTL) tests/reset_xcheck_tb.sv tests/sg13g2_slgcp_1.sv
 	printf '%s\n' $(XCHECK_RTL) tests/sg13g2_slgcp_1.sv $(CHECK_SRAM_MODELS) tests/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	$(SIM) sim -f $(XCHECK_DIR)/files.f -D FUNCTIONAL --timescale 1ns/1ps --top reset_xcheck_tb --seed $(XCHECK_SEED) \
 		2>&1 | tee $(XCHECK_DIR)/xcheck.log
+
+# configuration crossing with synchronizers that resolve a late change either way
+CROSSING_SEED ?= 1
+CROSSING_TRIALS ?= 40000
+CROSSING_PATCH ?=
+CROSSING_ROOT ?= $(BUILD_DIR)/crossing
+CROSSING_DIR := $(CROSSING_ROOT)/$(if $(CROSSING_PATCH),$(basename $(notdir $(CROSSING_PATCH))),rtl)
+CROSSING_PATCHED := $(if $(CROSSING_PATCH),$(shell sed -n 's|^+++ b/||p' $(CROSSING_PATCH)))
+CROSSING_RTL := $(foreach file,rtl/hr_pkg.sv rtl/rst_sync.sv rtl/hr_regs.sv rtl/hr_cfg_sync.sv,\
+	$(if $(filter $(file),$(CROSSING_PATCHED)),$(CROSSING_DIR)/$(notdir $(file)),$(file)))
+
+ifneq ($(CROSSING_PATCH),)
+$(CROSSING_DIR)/$(notdir $(CROSSING_PATCHED)): $(CROSSING_PATCHED) $(CROSSING_PATCH)
+	mkdir -p $(@D)
+	patch -s -o - $(CROSSING_PATCHED) $(CROSSING_PATCH) > $@
+endif
+
+sim-crossing: $(CROSSING_RTL) tests/cdc_sync_random.sv tests/crossing_tb.sv
+	mkdir -p $(CROSSING_DIR)
+	$(SIM) sim --timescale 1ns/1ps --top crossing_tb --seed $(CROSSING_SEED) $(CROSSING_RTL) tests/cdc_sync_random.sv \
+		tests/crossing_tb.sv +trials=$(CROSSING_TRIALS) 2>&1 | tee $(CROSSING_DIR)/crossing.log
+	grep -q '^CROSSING PASS' $(CROSSING_DIR)/crossing.log
