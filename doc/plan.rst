@@ -346,45 +346,45 @@ Outline
 
 The outline is a 1.4:1 rectangle of width ``W`` and height ``H`` with its
 north-east quarter (``W/2`` × ``H/2``) removed for the motion-compensation
-block. The block's footprint is the L-shaped area ``0.75 W H``, which must
-stay within 7 mm2. The notch is blocked on every layer from Metal1 to
-TopMetal1. The core is inset by a margin ``m`` of 30.24 um on every edge, the
-notch included, so its area is ``(W − 2m)(H − 2m) − W H / 4``. The
-utilization is the standard-cell area over the core area less the SRAM
-footprints. The target is 63% with the final revision and about 58% with the
-base. The floorplan step computes two outlines from the netlist, the one that
-63% gives for the final revision and the one that the SRAM arrangement needs,
-and takes the larger.
+block. The notch is blocked on every layer from Metal1 to TopMetal1. The core
+is inset by a margin ``m`` of 30.24 um on every edge, the notch included, so
+its area is ``(W − 2m)(H − 2m) − W H / 4``. The utilization is the
+standard-cell area over the core area less the SRAM footprints. The target is
+63% with the final revision and 58% with the base, each within 2 points, as
+the floorplan check measures it on the placed design.
 
-.. list-table:: Outline on 9059082
+The outline was frozen with the RTL, and the specification's limits hold it
+as a goal: a die rectangle, notch included, of at most 6,965,000 um2. It is
+derived from the utilization. The base's scan netlist, with every flop at its
+scan twin's area and a growth of 1.08 for placement, gives 1.712 mm2 of placed
+cells. The final revision adds 8%, and at 63% of the free core that asks for a
+height of 2,229 um. In whole rows of 3.78 um and site pairs of 0.96 um, the
+frozen outline is the next row up. The floorplan step takes it from the
+settings and fails if the SRAM arrangement does not fit it. It also prints the
+height that the netlist it reads would ask for, so that a drift shows.
+
+.. list-table:: Frozen outline
    :header-rows: 1
    :widths: 62 38
 
    * - Item
      - Value
-   * - height from utilization
+   * - height from utilization, base scan netlist plus 8%, at 63%
      - 2,229 um
-   * - height from the SRAM arrangement
-     - 2,265 um
-   * - die rectangle, in whole rows
-     - 3,175.68 × 2,268.00 um, 7.20 mm2
+   * - die, ``30.24 × 2 + 574 × 3.78`` high
+     - 3,121.92 × 2,230.20 um, 6,962,506 um2
    * - notch
-     - 1,587.84 × 1,134.00 um
+     - 1,560.96 × 1,115.10 um
    * - L area
-     - 5.40 mm2
-   * - core less SRAMs, ``5.076 − 1.963``
-     - 3.114 mm2
-   * - placed standard-cell area, base (452b17d)
-     - 1.695 mm2
-   * - placed utilization, base (452b17d)
-     - 54.4%
+     - 5.222 mm2
+   * - core less SRAMs, ``4.902 − 1.963``
+     - 2.939 mm2
+   * - placed standard-cell area, base
+     - 1.696 mm2
+   * - placed utilization, base
+     - 57.7%
    * - utilization, final revision with 8% more cells (estimate)
-     - about 59%
-
-The utilization is short of the 63% target. The outline is set by the SRAM
-arrangement with channels and gaps wide enough to route, which needs 36 um
-more height than the cell area does, and not by the cells. Reaching 63% would
-need a smaller outline, which that arrangement does not allow.
+     - about 62.3%
 
 SRAM arrangement
 ~~~~~~~~~~~~~~~~
@@ -398,22 +398,30 @@ side. Its wires are the registered read words of both banks (128), their
 write data (128), addresses (16) and strobes (6), 278 in all, and the clock.
 The first placements measured this count, against 214 in the first estimate
 (run record "Channel and gap widths from a trial global route"), and the
-floorplan takes 280 wires at 60% use of two layers.
+south channels take 280 wires at 60% use of Metal3 and Metal5.
 
 Pairs fill the west edge from the north end of the core downwards, with their
 channels opening east into the logic band. The two lowest west pairs lie
 below the top of the south leg, so their channels open into the west gap. The
 other four pairs stand in the south leg in two rows of two columns, and each
-channel opens east into a north-south gap that leads to the band along the
-notch's south edge. The previous frame's refill pins enter through the west
-gap, and the next frame's through the first column gap. The west channels take
-the height that the column leaves free, 121.8 um against 98 um in the south
-leg, because all their wires leave at the east end, and a soft placement
-blockage one gap wide (112 um) stands in front of each west channel's mouth.
-The vector rows form one pair with a 52.5 um channel
-(150 wires) at the north end of the band against the notch's west edge. There
-they sit next to the candidate unit and clear of the west column's channel
-exits.
+channel opens into the gaps on both sides of its column. The previous frame's
+refill pins enter through the west gap, and the next frame's through the
+column gap. The west channels take the height that the column leaves free,
+115.5 um against 98 um in the south leg, because all their wires leave at the
+east end. A soft placement blockage 112 um wide stands in front of each west
+channel's mouth. The vector rows form one pair with a 52.5 um channel (150
+wires) at the north end of the band against the notch's west edge. There they
+sit next to the candidate unit and clear of the west column's channel exits.
+
+The width of the south leg is the binding dimension. Three banks of 784.48 um
+and the west margin leave 738.2 um for the three gaps, the east gap counting
+the core margin, which carries wires but no cells. The gaps share that room in
+proportion to the wires that cross the top of the south leg in each, counted
+on the routed design of 39ac42d (``scripts/channel_use.py``): 437 in the west
+gap, 406 in the column gap and 372 in the east gap. The east gap carries no
+refill stream, and its wires came to 85% of the west gap's. The common track
+use is then 39% of Metal2 and Metal4, against a planned ceiling of 60%, and
+the floorplan step fails if the ceiling is passed.
 
 .. list-table:: SRAM arrangement
    :header-rows: 1
@@ -421,32 +429,28 @@ exits.
 
    * - Item
      - Value
-   * - channel, 280 wires on Metal3 and Metal5 at 0.42 um pitch and 60% use
-     - 98.0 um (121.8 um in the west column)
-   * - pair height, ``2 × 118.78 + 98``
+   * - south channel, 280 wires on Metal3 and Metal5 at 0.42 um pitch and 60% use
+     - 98.0 um
+   * - west channel, the column's spare height shared out
+     - 115.5 um
+   * - pair height in the south leg, ``2 × 118.78 + 98``
      - 335.56 um
-   * - pair step with a 10 um gap between backs
-     - 345.56 um
-   * - gap for one channel, 280 wires on Metal2 and Metal4 at 0.48 um pitch
-       and 60% use
-     - 112.0 um
-   * - gap for one refill stream, 67 wires
-     - 26.8 um
-   * - west gap, two channels and one stream
-     - 250.8 um
-   * - column gap, two channels and one stream
-     - 250.8 um
    * - top of the south leg, ``m + 2 × 335.56 + 10``
      - 711.4 um
-   * - width, ``2m + 784.48 + 250.8 + 2 × (784.48 + 250.8)``
-     - ``W`` ≥ 3,166.3 um, ``H`` ≥ 2,261.7 um
-   * - west column of six pairs, ``2m + 6 × 335.56 + 5 × 10``
-     - ``H`` ≥ 2,123.8 um
-   * - outline as the floorplan step finds it, in 5 um steps and whole rows
-     - 3,175.68 × 2,268.00 um
+   * - room for the gaps, ``W − m − 3 × 784.48``
+     - 738.2 um
+   * - west gap, 437 wires
+     - 265.5 um
+   * - column gap, 406 wires
+     - 246.7 um
+   * - east gap with the core margin, 372 wires
+     - 226.0 um
+   * - track use of the gaps at these widths
+     - 39%
 
-The width bound sets the outline. It comes from the two columns of the south
-leg, each with its 250.8 um gap.
+On the frozen outline the gaps carried 561, 447 and 344 wires, 51%, 44% and
+37% of their tracks, and global routing ended 950 tracks over the adjusted
+capacity (run record "Frozen outline: gaps from the wire counts").
 
 Size
 ~~~~
@@ -785,14 +789,11 @@ sign-off run but the record of its first figures (run record "First whole
 sign-off run"). From now on an RTL change needs a reason from a report, a
 review row or a failing test.
 
-The outline for freezing is the larger of the two that the floorplan step
-computes. 63% utilization with the final revision's cells, the base's placed
-area plus 8%, asks for a height of 2,229 um. The SRAM arrangement with
-routable channels asks for 2,265 um, so it sets the outline. In whole rows
-that is a die of 3,175.68 x 2,268.00 um with a 1,587.84 x 1,134.00 um notch,
-5.40 mm2 of L, within the 7 mm2 of the requirements. The die rectangle is
-7.20 mm2, but the notch is blocked on every layer and belongs to the
-motion-compensation block.
+The outline is frozen as derived under Outline above, 3,121.92 x 2,230.20 um
+with a 1,560.96 x 1,115.10 um notch. The arrangement that the earlier outline
+needed (3,175.68 x 2,268.00 um) was set by a flat 60% use in every gap. It is
+replaced by gaps sized from the measured wire counts, which fit the outline
+that utilization gives.
 
 Revisions
 ---------

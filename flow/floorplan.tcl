@@ -41,28 +41,26 @@ set row_width [expr {[[[ord::get_db] findMaster $vector_row] getWidth] / double(
 set row_height_um [expr {[[[ord::get_db] findMaster $vector_row] getHeight] / double($dbu)}]
 set pair_height [expr {2 * $bank_height + $bank_channel}]
 set pair_step [expr {$pair_height + $back_gap}]
-set gap_per_channel [expr {$channel_wires * $gap_pitch / ($gap_layers * $gap_use)}]
-set gap_refill [expr {$refill_wires * $gap_pitch / ($gap_layers * $gap_use)}]
 
 # the core is the die less its margin, and the notch keeps the same margin
-proc l_core_area {height} {
-    set width [expr {$::aspect_ratio * $height}]
+proc l_core_area {width height} {
     set margin $::core_margin
     expr {($width - 2 * $margin) * ($height - 2 * $margin) - $width * $height / 4.0}
 }
 
-# outline from utilization: the final revision's placed cells at 63% of the L core less the srams
+# outline that utilization asks for: the final revision's placed cells at 63% of the L core less the srams
 set needed [expr {$placed_area * $final_growth / $utilization + $macro_area}]
 set height_utilization 500.0
-while {[l_core_area $height_utilization] < $needed} {
+while {[l_core_area [expr {$aspect_ratio * $height_utilization}] $height_utilization] < $needed} {
     set height_utilization [expr {$height_utilization + 1.0}]
 }
 
 # Face-to-face pairs run down the west edge. The lowest of them share their
 # channel's exit with the south leg, whose pairs stand in columns of one to
-# three, every channel opening east into the gap beside its column.
-proc arrange {height} {
-    set width [expr {$::aspect_ratio * $height}]
+# three, every channel opening east into the gap beside its column. The gaps
+# share the width that the columns leave in proportion to the wires that cross
+# them, and the arrangement fails when that asks for more than the planned use.
+proc arrange {width height} {
     set margin $::core_margin
     set pairs_needed [expr {[llength [get_line_banks]] / 2}]
     set notch_x [expr {$width / 2 - $margin}]
@@ -85,30 +83,35 @@ proc arrange {height} {
         if {$south_top + $::band_least > $notch_y} { break }
 
         set west {}
-        set shared 0
         for {set i 0} {$i < min($west_count, $pairs_needed)} {incr i} {
             set y [expr {$height - $margin - $west_step + $::back_gap - $i * $west_step}]
             lappend west [list $margin $y $west_channel]
-            if {$y + $::bank_height + $west_channel / 2 < $south_top} { incr shared }
-        }
-        set gap_west [expr {$shared * $::gap_per_channel + $::gap_refill}]
-        set gap_column [expr {$rows * $::gap_per_channel + $::gap_refill}]
-        set south_x [expr {$margin + $::bank_width + $gap_west}]
-        set columns [expr {int(($width - $margin - $south_x) / ($::bank_width + $gap_column))}]
-
-        set south {}
-        for {set c 0} {$c < $columns} {incr c} {
-            for {set r 0} {$r < $rows} {incr r} {
-                set x [expr {$south_x + $c * ($::bank_width + $gap_column)}]
-                lappend south [list $x [expr {$margin + $r * $::pair_step}] $::bank_channel]
-            }
         }
         set south_count [expr {$pairs_needed - [llength $west]}]
-        if {$south_count < 1 || [llength $south] < $south_count} { continue }
+        if {$south_count < 1} { continue }
+        set columns [expr {($south_count + $rows - 1) / $rows}]
+        if {[llength $::gap_wires] != $columns + 1} { continue }
+
+        set room [expr {$width - $margin - ($columns + 1) * $::bank_width}]
+        if {$room <= 0} { continue }
+        set wires [tcl::mathop::+ {*}$::gap_wires]
+        set use [expr {$wires * $::gap_pitch / ($::gap_layers * $room)}]
+        if {$use > $::gap_use} { continue }
+        set gaps [lmap count $::gap_wires {expr {$count * $::gap_pitch / ($::gap_layers * $use)}}]
+
+        set south {}
+        set x [expr {$margin + $::bank_width}]
+        for {set c 0} {$c < $columns} {incr c} {
+            set x [expr {$x + [lindex $gaps $c]}]
+            for {set r 0} {$r < $rows} {incr r} {
+                lappend south [list $x [expr {$margin + $r * $::pair_step}] $::bank_channel]
+            }
+            set x [expr {$x + $::bank_width}]
+        }
 
         set row_y [expr {$height - $margin - $row_pair_height}]
-        return [dict create width $width height $height rows $rows \
-            gap_west $gap_west gap_column $gap_column south_x $south_x west_channel $west_channel \
+        return [dict create rows $rows columns $columns gaps $gaps use $use \
+            south_x [lindex $south 0 0] west_channel $west_channel \
             pairs [concat $west [lrange $south 0 [expr {$south_count - 1}]]] \
             vector_rows [list $row_x $row_y]]
     }
@@ -147,31 +150,32 @@ proc compare_names {a b} {
     expr {[bank_key $a] - [bank_key $b]}
 }
 
-# outline from the sram arrangement
-set height_arrangement 1000.0
-while {[set arrangement [arrange $height_arrangement]] eq {}} {
-    set height_arrangement [expr {$height_arrangement + 5.0}]
-    if {$height_arrangement > 4000} { error "no sram arrangement fits" }
+# frozen outline
+set width $die_width
+set height $die_height
+if {abs(($height - 2 * $core_margin) / $row_height - round(($height - 2 * $core_margin) / $row_height)) > 1e-6} {
+    error "the frozen height $height is not a whole number of rows"
 }
-
-set height [expr {max($height_utilization, $height_arrangement)}]
-set core_rows [expr {int(ceil(($height - 2 * $core_margin) / $row_height))}]
-set height [expr {2 * $core_margin + $core_rows * $row_height}]
-set width [snap [expr {$aspect_ratio * $height}] [expr {2 * $site_width}]]
-set arrangement [arrange $height]
+if {abs($width / (2 * $site_width) - round($width / (2 * $site_width))) > 1e-6} {
+    error "the frozen width $width is not a whole number of site pairs"
+}
+set arrangement [arrange $width $height]
+if {$arrangement eq {}} {
+    error "the sram arrangement does not fit the frozen outline $width x $height um"
+}
 set l_area [expr {0.75 * $width * $height}]
+set free_area [expr {[l_core_area $width $height] - $macro_area}]
 
 puts [format "outline: cells %.0f um2 synthesized, %.0f um2 with scan flops, %.0f um2 placed (estimate), srams %.0f um2" \
     $cell_area $scan_area $placed_area $macro_area]
-puts [format "outline: utilization gives H %.1f um, sram arrangement gives H %.1f um" $height_utilization $height_arrangement]
-puts [format "outline: die %.2f x %.2f um, L area %.3f mm2, notch %.2f x %.2f um" $width $height [expr {$l_area / 1e6}] [expr {$width / 2}] [expr {$height / 2}]]
+puts [format "outline: utilization asks for H %.1f um, the frozen outline has H %.1f um" $height_utilization $height]
+puts [format "outline: die %.2f x %.2f um, %.0f um2, L area %.3f mm2, notch %.2f x %.2f um" \
+    $width $height [expr {$width * $height}] [expr {$l_area / 1e6}] [expr {$width / 2}] [expr {$height / 2}]]
 puts [format "outline: placed utilization %.1f%% base, %.1f%% final (estimate)" \
-    [expr {100 * $placed_area / ([l_core_area $height] - $macro_area)}] \
-    [expr {100 * $placed_area * $final_growth / ([l_core_area $height] - $macro_area)}]]
-puts [format "outline: south leg %d rows, gaps %.1f um west and %.1f um between columns, channels %.1f um west and %.1f um south" \
-    [dict get $arrangement rows] [dict get $arrangement gap_west] [dict get $arrangement gap_column] \
-    [dict get $arrangement west_channel] $bank_channel]
-if {$l_area > $outline_limit_um2} { error "the L area exceeds 7 mm2" }
+    [expr {100 * $placed_area / $free_area}] [expr {100 * $placed_area * $final_growth / $free_area}]]
+puts [format "outline: south leg %d rows, gaps %s um at %.0f%% track use, channels %.1f um west and %.1f um south" \
+    [dict get $arrangement rows] [join [lmap gap [dict get $arrangement gaps] {format %.1f $gap}] " / "] \
+    [expr {100 * [dict get $arrangement use]}] [dict get $arrangement west_channel] $bank_channel]
 
 # die, core and rows
 initialize_floorplan -site CoreSite \
@@ -226,7 +230,7 @@ foreach pair [dict get $arrangement pairs] {
     lassign $pair x y channel
     if {$x != $core_margin} { continue }
     create_blockage -soft -region [list $mouth_x [expr {$y + $bank_height - $macro_halo}] \
-        [expr {$mouth_x + $gap_per_channel}] [expr {$y + $bank_height + $channel + $macro_halo}]]
+        [expr {$mouth_x + $mouth_width}] [expr {$y + $bank_height + $channel + $macro_halo}]]
 }
 
 # The strip under the west column is reached only through the west gap, so

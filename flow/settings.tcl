@@ -35,12 +35,15 @@ proc save_stage {} {
     write_def $::stage_dir/$::design.def
 }
 
-# outline
+# outline, frozen with the RTL
+set die_width 3121.92
+set die_height 2230.20
 set aspect_ratio 1.4
 set utilization 0.63
+set base_utilization 0.58
+set utilization_tolerance 0.02
 set final_growth 1.08
 set placement_growth 1.08
-set outline_limit_um2 7.0e6
 set core_margin 30.24
 set site_width 0.48
 set row_height 3.78
@@ -53,12 +56,17 @@ set macro_halo 10.0
 set band_least 100.0
 set channel_wires 280
 set vector_channel_wires 150
-set refill_wires 67
 set channel_pitch 0.42
 set channel_layers 2
 set channel_use 0.6
 set bank_channel [expr {$channel_wires * $channel_pitch / ($channel_layers * $channel_use)}]
 set vector_channel [expr {$vector_channel_wires * $channel_pitch / ($channel_layers * $channel_use)}]
+set mouth_width 112.0
+
+# Wires that cross the top of the south leg in the west gap, the column gap
+# and the east gap, counted on the routed design of 39ac42d. The east gap
+# includes the core margin, which carries wires but no cells.
+set gap_wires {437 406 372}
 set gap_pitch 0.48
 set gap_layers 2
 set gap_use 0.6

@@ -3,7 +3,6 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set def_file [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$root/build/bulbul_hr/place/bulbul_hr.def"}]
 set settings_file [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$root/flow/settings.tcl"}]
 
-set utilization_limit 63.0
 set chain_count 16
 set chain_length 2000
 set top_signal_layer Metal5
@@ -41,13 +40,20 @@ foreach {name value} [list DESIGN bulbul_hr BUILD_DIR build STAGE_DIR build PDK_
 if {[catch {$settings eval [list source $settings_file]} message]} {
     give_up "$settings_file: $message"
 }
-foreach name {signal_layers macro_halo} {
+foreach name {signal_layers macro_halo utilization base_utilization utilization_tolerance} {
     if {![$settings eval [list info exists $name]]} {
         give_up "$settings_file sets no $name"
     }
 }
 set signal_layers [$settings eval {set signal_layers}]
 set macro_halo [$settings eval {set macro_halo}]
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+switch $revision {
+    base { set utilization_target [expr {100.0 * [$settings eval {set base_utilization}]}] }
+    final { set utilization_target [expr {100.0 * [$settings eval {set utilization}]}] }
+    default { give_up "unknown revision $revision" }
+}
+set utilization_tolerance [expr {100.0 * [$settings eval {set utilization_tolerance}]}]
 set claimed_chains [expr {[$settings eval {info exists scan_chains}] ? [$settings eval {set scan_chains}] : 0}]
 
 # views and layout
@@ -136,8 +142,10 @@ foreach inst $macros {
     set macro_area [expr {$macro_area + [overlap $footprint $core] - [overlap $footprint $core_notch]}]
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-verdict utilization [expr {$utilization <= $utilization_limit}] [format "%.1f%% (limit %.0f%%): %.0f um2 of cells in %.0f um2 of L-shaped core less %.0f um2 of SRAM" \
-    $utilization $utilization_limit [expr {$cell_area / $microns / $microns}] [expr {$core_area / $microns / $microns}] [expr {$macro_area / $microns / $microns}]]
+verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.1f%% (%s revision %.0f%% +/- %.0f): %.0f um2 of cells in %.0f um2 of L-shaped core less %.0f um2 of SRAM" \
+    $utilization $revision $utilization_target $utilization_tolerance [expr {$cell_area / $microns / $microns}] \
+    [expr {$core_area / $microns / $microns}] [expr {$macro_area / $microns / $microns}]]
 
 # keep-outs
 set halo [expr {round($macro_halo * $microns)}]
