@@ -399,6 +399,85 @@ does not check the timing of each row of the table in :doc:`interface`,
 section Pixel resets and COMMIT, and the top-level testbench does not check
 those rows yet.
 
+Clock trees
+-----------
+
+``scripts/check_clock_tree.tcl`` holds the built trees to the limits of
+:doc:`plan_timing`, section Clock tree limits. It reads the DEF of a stage
+with the kit's slow views and the functional constraints, with the clocks
+propagated. On the routed stage the wires come from its extracted SPEF, and
+the check fails if any driver is left without parasitics. On an earlier stage
+they are estimated from placement, as in the clock tree stage. Arrivals are
+read at every register clock pin rather than taken from a skew report, which
+can count far more than the spread of the registers themselves. The read
+registers of each SRAM are traced from its data outputs. The check prints one
+line for the skew of each clock and one for the advance of each SRAM. It
+fails when a figure misses its limit, and also when a file can't be read or
+no clock, SRAM, register arrival or read register is found.
+
+``make clock-tree-check`` runs it on the stage that CI judges
+(``CLOCK_TREE_STAGE``, by default ``final``). ``CLOCK_TREE_EDIT`` names a
+script that edits a copy of the stage's DEF first, and that copy is timed
+with estimated wires.
+
+.. list-table:: Reference build of 39ac42d, slow corner
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Figure
+     - Limit (ns)
+     - Clock tree stage, estimated wires (ns)
+     - Routed, extracted (ns)
+   * - ``clk_pix`` skew, 18,538 registers
+     - 0.25
+     - 0.164
+     - 0.220
+   * - ``clk_fab`` skew, 197 registers
+     - 0.25
+     - 0.018
+     - 0.016
+   * - ``clk_pix`` mean arrival
+     -
+     - 1.453
+     - 1.666
+   * - ``clk_fab`` mean arrival
+     -
+     - 0.613
+     - 0.713
+   * - least SRAM advance (``u_linebuf_next.u_bank_0``)
+     - 0.30
+     - 0.505
+     - 0.516
+   * - most SRAM advance
+     - 3.00
+     - 0.869 (``u_linebuf_next.u_bank_8``)
+     - 1.020 (``u_linebuf_prev.u_bank_8``)
+
+Every one of the 22 SRAMs passes on both stages, each against 64 read
+registers (32 for the vector rows). The check takes about 1.3 minutes on the
+clock tree stage and 2.3 minutes on the routed one, with two threads. The
+routed skew of ``clk_pix`` uses 88% of its limit.
+
+``tests/cases/clock_tree_sram_chain.tcl`` is the failing case. It moves the
+clock pin of the first line bank by name off its branch onto a chain of 16
+``sg13g2_buf_1`` placed at the pin::
+
+    make clock-tree-check CLOCK_TREE_STAGE=cts CLOCK_TREE_EDIT=tests/cases/clock_tree_sram_chain.tcl
+
+On the clock tree stage of the reference build only that bank failed::
+
+    FAIL  advance          u_linebuf_next.u_bank_0.u_macro: clock at 2.229 ns, 64 read registers at 1.330 to 1.453 ns, advance -0.899 to -0.776 ns (limits 0.30 to 3.00)
+    clock tree: 2 clocks, 22 SRAMs, 1 failing
+
+The routed stage edited in the same way and read with its own SPEF stops
+before any figure, because the 16 added nets have no parasitics::
+
+    FAIL  read             bulbul_hr.spef leaves 16 drivers without parasitics
+
+The check measures the slow corner only. The fast corner's advance, on which
+the hold of the read registers rests, is not measured, and the upper limit
+relies on it staying under half of the slow corner's.
+
 Known weaknesses
 ----------------
 
