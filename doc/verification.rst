@@ -469,10 +469,9 @@ On the clock tree stage of the reference build only that bank failed::
     FAIL  advance          u_linebuf_next.u_bank_0.u_macro: clock at 2.229 ns, 64 read registers at 1.330 to 1.453 ns, advance -0.899 to -0.776 ns (limits 0.30 to 3.00)
     clock tree: 2 clocks, 22 SRAMs, 1 failing
 
-The routed stage edited in the same way and read with its own SPEF stops
-before any figure, because the 16 added nets have no parasitics::
-
-    FAIL  read             bulbul_hr.spef leaves 16 drivers without parasitics
+The routed stage edited in the same way and read with its own SPEF fails
+before any figure, with a line that names the SPEF file and ends in "leaves
+16 drivers without parasitics", because the added nets are not in it.
 
 The check measures the slow corner only. The fast corner's advance, on which
 the hold of the read registers rests, is not measured, and the upper limit
