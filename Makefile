@@ -177,7 +177,7 @@ CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,antenna,slack
 
 .PHONY: ci ci-function ci-layout ci-early floorplan-check power-sources signoff
 
-ci: ci-function finish equiv ci-layout floorplan-check ci-early xcheck scan-shift
+ci: ci-function finish equiv ci-layout floorplan-check clock-tree-check ci-early xcheck scan-shift
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/function
@@ -192,8 +192,25 @@ ci-early: $(PLACE_DIR)/$(DESIGN).odb
 floorplan-check: $(PLACE_DIR)/$(DESIGN).odb
 	FLOORPLAN_DEF=$(PLACE_DIR)/$(DESIGN).def $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# clock tree limits of the timing plan, on the stage that CI judges or on an edited copy of one
+CLOCK_TREE_STAGE ?= $(CI_LAYOUT)
+CLOCK_TREE_EDIT ?=
+CLOCK_TREE_RUN := $(BUILD_DIR)/clock_tree/$(if $(CLOCK_TREE_EDIT),$(basename $(notdir $(CLOCK_TREE_EDIT))),$(CLOCK_TREE_STAGE))
+CLOCK_TREE_SOURCE := $(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).def
+CLOCK_TREE_SPEF := $(if $(CLOCK_TREE_EDIT),,$(if $(filter final,$(CLOCK_TREE_STAGE)),$(BUILD_DIR)/final/$(DESIGN).spef))
+
+.PHONY: clock-tree-check
+
+clock-tree-check: $(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).odb scripts/check_clock_tree.tcl $(CLOCK_TREE_EDIT)
+	mkdir -p $(CLOCK_TREE_RUN)
+	$(if $(CLOCK_TREE_EDIT),SOURCE_DEF=$(CLOCK_TREE_SOURCE) EDITED_DEF=$(CLOCK_TREE_RUN)/$(DESIGN).def \
+		$(OPENROAD) -no_init -no_splash -exit $(CLOCK_TREE_EDIT) 2>&1 | tee $(CLOCK_TREE_RUN)/edit.log)
+	CLOCK_TREE_DEF=$(if $(CLOCK_TREE_EDIT),$(CLOCK_TREE_RUN)/$(DESIGN).def,$(CLOCK_TREE_SOURCE)) \
+		CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_SDC=$(FLOW_SDC) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_clock_tree.tcl 2>&1 | tee $(CLOCK_TREE_RUN)/check.log
+
 # the whole sign-off run on the routed design, with the project's own checks
-signoff: finish equiv floorplan-check xcheck scan-shift
+signoff: finish equiv floorplan-check clock-tree-check xcheck scan-shift
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=final -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
 
 # sign-off's feed points, from the power grid of the layout
