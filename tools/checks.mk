@@ -1,4 +1,4 @@
-# scan shift on the placed netlist and four-state reset simulation of the RTL
+# scan shift, four-state reset and crossing simulations
 
 SIM := poppy
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -6,7 +6,7 @@ CHECK_CELL_LIB := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 CHECK_SRAM_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(MACROS),$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v)
 
-.PHONY: scan-shift xcheck sim-crossing
+.PHONY: scan-shift xcheck xcheck-netlist sim-crossing
 
 # scan shift
 SCAN_SHIFT_STAGE ?= place
@@ -88,3 +88,27 @@ sim-crossing: $(CROSSING_RTL) tests/cdc_sync_random.sv tests/crossing_tb.sv
 	$(SIM) sim --timescale 1ns/1ps --top crossing_tb --seed $(CROSSING_SEED) $(CROSSING_RTL) tests/cdc_sync_random.sv \
 		tests/crossing_tb.sv +trials=$(CROSSING_TRIALS) 2>&1 | tee $(CROSSING_DIR)/crossing.log
 	grep -q '^CROSSING PASS' $(CROSSING_DIR)/crossing.log
+
+# four-state reset simulation of a layout's netlist
+# the kit's own cell models, whose primitives give an unknown output for an unknown reset or clock, where
+# the models written from the Liberty file take the else branch as the RTL does
+XCHECK_STAGE ?= $(CI_LAYOUT)
+XCHECK_NETLIST_EDIT ?=
+XCHECK_NETLIST_DIR := $(XCHECK_ROOT)/$(if $(XCHECK_NETLIST_EDIT),$(basename $(notdir $(XCHECK_NETLIST_EDIT))),$(XCHECK_STAGE))
+CHECK_CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+$(XCHECK_ROOT)/$(XCHECK_STAGE)/$(DESIGN).v: $(BUILD_DIR)/$(XCHECK_STAGE)/$(DESIGN).odb flow/netlist.tcl
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) NETLIST_STAGE=$(XCHECK_STAGE) $(pnr_command) flow/netlist.tcl > $(@D)/netlist.log 2>&1
+
+ifneq ($(XCHECK_NETLIST_EDIT),)
+$(XCHECK_NETLIST_DIR)/$(DESIGN).v: $(XCHECK_ROOT)/$(XCHECK_STAGE)/$(DESIGN).v $(XCHECK_NETLIST_EDIT)
+	mkdir -p $(@D)
+	tclsh $(XCHECK_NETLIST_EDIT) $< $@
+endif
+
+xcheck-netlist: $(XCHECK_NETLIST_DIR)/$(DESIGN).v tests/reset_xcheck_tb.sv
+	printf '%s\n' $< $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) tests/reset_xcheck_tb.sv > $(XCHECK_NETLIST_DIR)/files.f
+	$(SIM) sim -f $(XCHECK_NETLIST_DIR)/files.f -D FUNCTIONAL -nospecify --timescale 1ns/1ps --top reset_xcheck_tb \
+		--seed $(XCHECK_SEED) --threads $(PNR_THREADS) --build-threads $(PNR_THREADS) 2>&1 | tee $(XCHECK_NETLIST_DIR)/xcheck.log
+	grep -q '^reset xcheck: no control output unknown after reset' $(XCHECK_NETLIST_DIR)/xcheck.log
