@@ -34,6 +34,12 @@ resets. The commands and their options are kept in the tools folder.
        traffic and each reset alone
      - ``px_valid``, ``rf_prev_ready``, ``rf_next_ready``, ``ahb_readyout``
        or ``ahb_resp`` is unknown at a sample
+   * - ``make xcheck-netlist``
+     - the same simulation on the netlist of the routed database
+       (``XCHECK_STAGE``, by default the stage that CI judges, ``final``)
+       with the kit's cell models
+     - as for ``make xcheck``, or the log has no line saying that no control
+       output was unknown
    * - ``make sim-crossing``
      - the register file and the configuration crossing with synchronizers
        that resolve a late change either way, through 40,000 trials of two
@@ -275,9 +281,11 @@ failed with::
 Reset in four states
 --------------------
 
-The RTL runs with the kit's functional SRAM models and the clock gate model
-above. Every register and every input starts unknown. ``clk_pix`` runs at
-6.45 ns and ``clk_fab`` at 10 ns, with an offset between them. ``scan_mode``
+The same testbench (``tests/reset_xcheck_tb.sv``) runs on the RTL and on the
+routed netlist. The RTL runs with the kit's functional SRAM models and the
+clock gate model above. Every register and every input starts unknown.
+``clk_pix`` runs at 6.45 ns and ``clk_fab`` at 10 ns, with an offset between
+them. ``scan_mode``
 and ``scan_en`` are 0 and ``ahb_ready`` follows ``ahb_readyout``. Data inputs
 stay unknown whenever their valid (or ``ahb_sel``) is low, so that a control
 output that depends on them is caught.
@@ -332,8 +340,11 @@ end of the run. The run takes 27.4 us of simulated time and under a second.
      - 318
    * - unknown control outputs
      - 0
+   * - output pixels or OKAY read data with an unknown bit
+     - 0
 
-Seeds 2 and 3 pass as well.
+Seeds 2 and 3 pass as well. The last count is printed for information and
+fails nothing.
 
 ``tests/cases/px_valid_without_reset.patch`` is the failing case. It removes
 ``px_valid`` from the reset branch of the output register in ``hr_out``::
@@ -342,6 +353,57 @@ Seeds 2 and 3 pass as well.
 
 The run failed with 15 unknown samples of ``px_valid``, all in the first
 reset, the first at 51.6 ns.
+
+Routed netlist
+~~~~~~~~~~~~~~
+
+In the RTL an ``if`` on an unknown condition takes its ``else`` branch, so an
+unknown reset or enable can be hidden before it reaches a port. The netlist
+run does not have that weakness. The netlist is written from the routed
+database with ``flow/netlist.tcl``, as for the scan shift simulation, and the
+cells are the kit's own Verilog models (``sg13g2_stdcell.v`` with its
+primitives), simulated without their timing blocks. Their flip-flop
+primitives give an unknown output when the reset, the clock or the data is
+unknown. The models written from the Liberty file for the scan shift
+simulation were not used, because their flip-flop takes the ``else`` branch on
+an unknown reset, as the RTL does. The clock gate is the kit's model.
+
+On the routed netlist of 39ac42d (the RTL of 452b17d, before the change to
+the crossing's arming rule) the run gives the same counts as the RTL at seeds
+1, 2 and 3, and no control output is unknown. The netlist has 88,652 cells
+besides the fill cells, and 18,735 flops. The run takes about 8 s, of which writing the netlist
+takes 3 s.
+
+After both resets and the 200 idle cycles, 17,201 of the 18,735 flops still
+hold an unknown value. This was counted once from a value dump of the netlist
+at the end of the idle phase, which the make target does not write. They
+fall into three groups:
+
+- data and pipeline registers without a reset, which load only with a valid
+  word (run buffers 9,728, SRAM read registers 1,280, write-buffer data and
+  addresses 1,440, match and median stages, fetch addresses, the vector
+  registers of the candidate unit and the configuration hold register,
+  which the specification gives no reset);
+- registers with a reset that load a data input in every cycle whatever its
+  valid, which the testbench keeps unknown (the beat flags ``sof``, ``eol``,
+  ``occ`` and ``side`` of the candidate unit, the ``sof`` flag at the head of
+  each refill buffer, and the 40 lane selects of the fetch, which follow an
+  unknown bank number);
+- the SRAM contents, which are not flops and are unknown until written.
+
+None of them reaches a control output, and all the outputs read known values
+after the idle phase (``px_data`` and ``ahb_rdata`` read 0). Only
+``scan_out[13:0]`` reads unknown, because scan is off and each of those
+outputs follows the last flop of its chain, which holds data.
+
+``tests/cases/xcheck_floating_reset.tcl`` is the failing case. It leaves the
+reset pins of both flops of the pixel reset synchronizer unconnected, so that
+they float::
+
+    make xcheck-netlist XCHECK_NETLIST_EDIT=tests/cases/xcheck_floating_reset.tcl
+
+On the routed netlist of 39ac42d the run failed with 11,538 unknown samples
+of the pixel-side outputs, the first at 51.6 ns, and no pixel came out.
 
 Configuration crossing
 ----------------------
@@ -504,9 +566,8 @@ database once the flow reaches it. The SRAMs and their BIST ports are not
 tested. The equivalence proof has not yet been run on a routed netlist, and
 the testbench has not been run on a netlist.
 
-The reset simulation runs on the RTL only. An ``if`` on an unknown condition
-takes its ``else`` branch in the simulator, so an unknown can be hidden
-inside the RTL before it reaches a port. Data outputs, ``px_sof`` and
-``px_eol`` are not checked, and neither are the values of the control outputs,
-which the top-level testbench checks. The traffic covers about three lines of
-one frame.
+The reset simulation checks only that the control outputs are known, not
+their values, which the top-level testbench checks. Unknown data outputs,
+``px_sof`` and ``px_eol`` are counted but fail nothing. The netlist runs
+without delays, so it shows no glitch on a reset or clock. The traffic covers
+about three lines of one frame.

@@ -148,6 +148,8 @@ module reset_xcheck_tb;
   int words_taken [2] = '{0, 0};
   int transfers = 0;
   int errors = 0;
+  int unknown_data = 0;
+  bit read_data_phase = 1'b0;
 
   function automatic void check(string name, logic value);
     if ($isunknown(value)) begin
@@ -163,6 +165,7 @@ module reset_xcheck_tb;
       check("rf_next_ready", rf_next_ready);
     end
     output_pixels += px_valid === 1'b1;
+    if (check_pix && px_valid === 1'b1) unknown_data += $isunknown({px_sof, px_eol, px_data});
     words_taken[0] += rf_prev_valid === 1'b1 && rf_prev_ready === 1'b1;
     words_taken[1] += rf_next_valid === 1'b1 && rf_next_ready === 1'b1;
   end
@@ -172,6 +175,8 @@ module reset_xcheck_tb;
       check("ahb_readyout", ahb_readyout);
       check("ahb_resp", ahb_resp);
     end
+    if (check_fab && read_data_phase && ahb_readyout === 1'b1 && ahb_resp === 1'b0) unknown_data += $isunknown(ahb_rdata);
+    if (ahb_ready === 1'b1) read_data_phase = ahb_sel === 1'b1 && ahb_trans === 2'b10 && ahb_write === 1'b0;
     transfers += ahb_sel === 1'b1 && ahb_trans === 2'b10 && ahb_ready === 1'b1;
     errors += ahb_readyout === 1'b0;
   end
@@ -224,6 +229,7 @@ module reset_xcheck_tb;
 
     $display("reset xcheck: %0d pixel beats in, %0d pixels out, %0d and %0d refill words taken, %0d bus transfers, %0d error responses",
              beat_count, output_pixels, words_taken[0], words_taken[1], transfers, errors);
+    $display("reset xcheck: %0d output pixels or read data with unknown bits", unknown_data);
     if (unknowns > 0) begin
       $fatal(1, "reset xcheck: %0d unknown control outputs", unknowns);
     end
