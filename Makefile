@@ -167,6 +167,7 @@ SCAN_SHIFT_STAGE ?= $(CI_LAYOUT)
 include tools/equiv.mk
 include tools/checks.mk
 include tools/sim.mk
+include eco/eco.mk
 
 # checks that CI runs on every landing
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
