@@ -22,6 +22,9 @@ resets. The commands and their options are kept in the tools folder.
    * - ``make sim-ncand4``
      - the ten runs on the RTL built with ``N_CAND`` = 4
      - as for ``make sim``
+   * - ``make sim-refill``
+     - the refill unit alone, four runs
+     - as for ``make sim``
    * - ``make equiv``
      - the netlist of the routed database against the RTL
      - the checker does not prove the two equal (any exit but 0)
@@ -181,6 +184,97 @@ remain and are not caught by any test:
    * - fetches kept on for lines that pass through
      - the specification does not say whether such lines are fetched, so no
        pixel shows it
+
+Refill unit
+-----------
+
+``tb/hr_refill_tb.sv`` tests ``hr_refill`` on its own, against the rules of
+the interface specification (section Refill streams) and the timing of the
+unit's inputs in the plan (section Refill acceptance). It drives the refill
+stream with random valid gaps, the pixel path's ``sof``, fetched-line count
+and done level as the candidate unit gives them, and a write taken in each
+cycle in which its bank is not read, with four consecutive banks read in half
+of the cycles. The reference inside the bench follows the stream word by word
+and checks in every cycle:
+
+- every stored word, in stream order, against its bank, address and data
+  (bank ``g mod 10`` at address ``g div 10``, with
+  ``g = 256 × (line mod 10) + word``), and every dropped word against the
+  framing rules;
+- that an entry of the write buffer holds its address and data while it
+  waits, and that its request falls exactly when its write is taken;
+- ``matched`` against the alignment state, with the pixel ``sof`` seen one
+  cycle late as the plan gives it;
+- ``lines_written`` against the lines whose words have all left the buffer;
+- the framing errors, one pulse each, counted against the reference;
+- ``rf_ready`` low in reset and in the first cycle after it, and high in the
+  second.
+
+The acceptance is held to a window, because the plan allows the unit to take
+a word up to two cycles after the rule allows it. A word stored before the
+rule allows it, judged with the pixel inputs of that cycle, fails. So does a
+word whose bank entry is free and which the rule has allowed for more than
+two cycles, or four when a dropped word was ahead of it in the port buffer.
+
+.. list-table:: Seed 1
+   :header-rows: 1
+   :widths: 12 46 14 10 18
+
+   * - Run
+     - Covers
+     - Words stored
+     - Framing errors
+     - Latest store
+   * - ``steady``
+     - HEIGHT 12, the stream ahead and held at line 6 until the first pixel
+       ``sof``, then five frames, with a pixel frame gap long enough for the
+       stream to get ahead again every other frame
+     - 15,360
+     - 0
+     - 2 cycles
+   * - ``behind``
+     - the pixel path starts first and runs three times as fast as the
+       stream, which falls behind, and one frame at a sixteenth of the rate
+     - 12,288
+     - 0
+     - 0 cycles
+   * - ``framing``
+     - HEIGHT 6, 40 words before the first ``sof``, a short line, 30 words
+       past a frame's end, a last line one word short, and a pixel frame cut
+       short by an error
+     - 9,059
+     - 3
+     - 0 cycles
+   * - ``reset``
+     - three resets of one to three cycles in mid-frame, words in the first
+       cycle after each, and the stream's first ``sof`` before and after the
+       pixel path's
+     - 12,949
+     - 0
+     - 2 cycles
+
+Seeds 2 and 3 pass as well. ``make sim-refill`` builds and runs the four runs
+in under 2 s here, with the simulator's build cache warm.
+
+``tests/cases/refill_no_clear_after_sof.patch`` is the failing case. It
+removes the clear of the fetched-line comparison in the two cycles after a
+pixel ``sof``, in which the registered count is still that of the frame
+before::
+
+    make sim-refill REFILL_PATCH=tests/cases/refill_no_clear_after_sof.patch
+
+The run ``steady`` failed at the two pixel frames that found the stream ahead
+after a finished frame::
+
+    ERROR cycle 13311: line 6 word 0 stored before the rule allows it (MATCHED, 0 lines fetched)
+    ERROR cycle 13312: line 6 word 1 stored before the rule allows it (MATCHED, 0 lines fetched)
+    ERROR cycle 23615: line 6 word 0 stored before the rule allows it (MATCHED, 0 lines fetched)
+
+Two more edits of the RTL were tried by hand. The full-frame flag one line
+late failed ``framing`` and ``reset``, and line 6 open while the stream is
+ahead failed ``steady`` and ``reset``. A port buffer that takes a word only
+when it is empty passed every run, because the bench does not measure the
+refill rate.
 
 Equivalence
 -----------
@@ -549,12 +643,9 @@ Known weaknesses
 - A fabric reset must last at least about four ``clk_pix`` cycles, since the
   pixel side sees it only through a synchronized copy. The testbench uses
   resets of three to five ``clk_fab`` cycles.
-- The refill unit has no testbench of its own in the repository. Its
-  cycle-exact unit testbench is kept outside it and was written before the
-  refill unit registered the pixel path's ``sof``, done level and fetched-line
-  count. It was moved to the new timing once, for the run record "Refill and
-  alignment paths closed in the RTL", so only the top-level testbench covers
-  those inputs from then on.
+- The refill unit's bench holds the acceptance to a window of two cycles
+  after the rule allows a word, not to an exact cycle, and does not measure
+  the refill rate, which only the top-level run ``workload`` shows.
 
 Not covered
 -----------
