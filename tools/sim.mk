@@ -1,4 +1,4 @@
-.PHONY: sim sim-run sim-ncand4 sim-model sim-4state
+.PHONY: sim sim-run sim-ncand4 sim-model sim-4state sim-refill
 
 SIM ?= poppy
 SIM_DIR ?= build/sim
@@ -95,11 +95,33 @@ sim-ncand4: $(NCAND4_BENCH)
 
 RUN ?= workload
 
-sim-run: $(MAIN_BENCH)
-	mkdir -p $(SIM_DIR)/main.runs
-	$(MAIN_BENCH) +test=$(RUN) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/main.runs/$(RUN).log 2>&1; \
-		grep -v '^- ' $(SIM_DIR)/main.runs/$(RUN).log | tail -n 40
-	@$(call bench_verdict,$(SIM_DIR)/main.runs/$(RUN).log)
+# one run, on the RTL or on a copy patched with SIM_PATCH
+SIM_PATCH ?=
+SIM_PATCHED := $(if $(SIM_PATCH),$(shell sed -n 's|^+++ b/||p' $(SIM_PATCH)))
+PATCH_DIR := $(SIM_DIR)/$(basename $(notdir $(SIM_PATCH)))
+RUN_BENCH := $(if $(SIM_PATCH),$(PATCH_DIR)/obj/Vbulbul_hr_tb,$(MAIN_BENCH))
+RUN_LOG_DIR := $(if $(SIM_PATCH),$(PATCH_DIR)/runs,$(SIM_DIR)/main.runs)
+
+ifneq ($(SIM_PATCH),)
+PATCHED_RTL := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(SIM_PATCHED)),$(PATCH_DIR)/$(notdir $(file)),$(file)))
+
+$(PATCH_DIR)/$(notdir $(SIM_PATCHED)): $(SIM_PATCHED) $(SIM_PATCH)
+	mkdir -p $(@D)
+	patch -s -o - $(SIM_PATCHED) $(SIM_PATCH) > $@
+
+$(RUN_BENCH): $(PATCHED_RTL) $(SIM_BENCH) $(GATE_MODEL) design.json tools/sim.mk
+	rm -rf $(@D)
+	mkdir -p $(PATCH_DIR)
+	$(SIM) verilate $(VERILATE_OPTIONS) --top-module bulbul_hr_tb -Mdir $(@D) \
+		$(SRAM_MODELS) $(GATE_MODEL) $(PATCHED_RTL) $(SIM_BENCH) > $(PATCH_DIR)/build.log 2>&1 \
+		|| { tail -n 30 $(PATCH_DIR)/build.log; exit 1; }
+endif
+
+sim-run: $(RUN_BENCH)
+	mkdir -p $(RUN_LOG_DIR)
+	$(RUN_BENCH) +test=$(RUN) +period_ns=$(SIM_PERIOD_NS) > $(RUN_LOG_DIR)/$(RUN).log 2>&1; \
+		grep -v '^- ' $(RUN_LOG_DIR)/$(RUN).log | tail -n 40
+	@$(call bench_verdict,$(RUN_LOG_DIR)/$(RUN).log)
 
 # four-state run of one bench run, straight from the sources
 sim-4state: $(GATE_MODEL)
@@ -108,3 +130,35 @@ sim-4state: $(GATE_MODEL)
 		+test=$(RUN) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/four_state/$(RUN).log 2>&1; \
 		grep -v '^- ' $(SIM_DIR)/four_state/$(RUN).log | tail -n 40
 	@$(call bench_verdict,$(SIM_DIR)/four_state/$(RUN).log)
+
+# the refill unit's own bench, on the RTL or on a copy patched with REFILL_PATCH
+REFILL_RUNS := steady behind framing reset
+REFILL_SEED ?= 1
+REFILL_PATCH ?=
+REFILL_DIR := $(SIM_DIR)/refill/$(if $(REFILL_PATCH),$(basename $(notdir $(REFILL_PATCH))),rtl)
+REFILL_RTL := $(if $(REFILL_PATCH),$(REFILL_DIR)/hr_refill.sv,rtl/hr_refill.sv)
+REFILL_BENCH := $(REFILL_DIR)/obj/Vhr_refill_tb
+
+ifneq ($(REFILL_PATCH),)
+$(REFILL_DIR)/hr_refill.sv: rtl/hr_refill.sv $(REFILL_PATCH)
+	mkdir -p $(@D)
+	patch -s -o - rtl/hr_refill.sv $(REFILL_PATCH) > $@
+endif
+
+$(REFILL_BENCH): rtl/hr_pkg.sv $(REFILL_RTL) tb/hr_refill_tb.sv tools/sim.mk
+	rm -rf $(@D)
+	mkdir -p $(REFILL_DIR)
+	$(SIM) verilate $(VERILATE_OPTIONS) --top-module hr_refill_tb -Mdir $(@D) rtl/hr_pkg.sv $(REFILL_RTL) tb/hr_refill_tb.sv \
+		> $(REFILL_DIR)/build.log 2>&1 || { tail -n 30 $(REFILL_DIR)/build.log; exit 1; }
+
+sim-refill: $(REFILL_BENCH)
+	@mkdir -p $(REFILL_DIR)/runs; \
+	for run in $(REFILL_RUNS); do \
+		$(REFILL_BENCH) +test=$$run +seed=$(REFILL_SEED) +period_ns=$(SIM_PERIOD_NS) > $(REFILL_DIR)/runs/$$run.log 2>&1; \
+		grep '^refill ' $(REFILL_DIR)/runs/$$run.log || true; \
+		if ! { $(call bench_verdict,$(REFILL_DIR)/runs/$$run.log); }; then \
+			grep -E '^(ERROR|BENCH)' $(REFILL_DIR)/runs/$$run.log | head -n 12; \
+			echo "refill $$run FAIL"; exit 1; \
+		fi; \
+	done; \
+	echo "refill: $(words $(REFILL_RUNS)) runs pass"
