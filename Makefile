@@ -112,40 +112,68 @@ runs/images/route.png: $(FINAL_DIR)/$(DESIGN).gds flow/gds.py
 	STAGE_DIR=$(FINAL_DIR) $(PYTHON_EXE) flow/gds.py $@
 	$(MAGICK) $@ -colors 32 $@
 
-# hand-off views: abstract, timing models for each corner, and the final layout, netlist, parasitics and constraints
+# hand-off views: abstract, parasitics and timing model of each corner, and the final layout, netlist, constraints and pin order
+.PHONY: handoff-final pin-table pins-check integration-figures
+
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 VIEW_CORNERS := slow typical fast
-HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) \
-	$(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef \
+HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+	$(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v \
 	$(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/$(DESIGN).pins
 
 handoff: $(HANDOFF_FILES)
+
+# the final revision's views, from its own build folder and patched sources by the same rules
+FINAL_REVISION_VARS ?= BUILD_DIR=build/$(DESIGN)_final RTL_FILES="$(FINAL_RTL_FILES)"
+
+handoff-final:
+	$(MAKE) handoff pins-check $(FINAL_REVISION_VARS)
 
 # the models are written from constraints without driving cells, which a model would count into every arc
 $(HANDOFF_DIR)/view.sdc: $(FLOW_SDC)
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/$(DESIGN).odb $(HANDOFF_DIR)/view.sdc flow/views.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_DIR)/$(DESIGN).odb $(HANDOFF_DIR)/view.sdc flow/views.tcl
 	STAGE_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_DIR)/view.sdc $(pnr_command) flow/views.tcl \
 		> $(HANDOFF_DIR)/$*.log 2>&1
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN)_slow.lib
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN)_slow.lib ;
+
+# each mode's constraints as the timer reads them on this layout
+$(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc &: $(HANDOFF_DIR)/$(DESIGN)_slow.spef $(FLOW_SDC) $(SHIFT_SDC) flow/mode_sdc.tcl
+	STAGE_DIR=$(HANDOFF_DIR) $(pnr_command) flow/mode_sdc.tcl > $(HANDOFF_DIR)/sdc.log 2>&1
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_DIR)/%: $(FINAL_DIR)/% $(FINAL_DIR)/$(DESIGN).odb
-	cp $< $@
-
-$(HANDOFF_DIR)/$(DESIGN)_func.sdc: $(FLOW_SDC)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
-	cp $< $@
+$(HANDOFF_DIR)/$(DESIGN).v: $(FINAL_DIR)/$(DESIGN).odb
+	cp $(FINAL_DIR)/$(DESIGN).v $@
 
 $(HANDOFF_DIR)/$(DESIGN).pins: $(FLOORPLAN_DIR)/$(DESIGN).odb
 	cp $(FLOORPLAN_DIR)/$(DESIGN).pins $@
+
+# pin order for the neighbours, committed with its generator
+PIN_TABLE := doc/$(DESIGN)_pins
+PINS_EDIT ?=
+
+pin-table: $(FLOORPLAN_DIR)/$(DESIGN).odb scripts/pin_table.py
+	$(PYTHON_EXE) scripts/pin_table.py $(FLOORPLAN_DIR)/$(DESIGN).pins $(PIN_TABLE)
+
+pins-check: $(FLOORPLAN_DIR)/$(DESIGN).odb scripts/pin_table.py
+	mkdir -p $(HANDOFF_DIR)
+	$(if $(PINS_EDIT),sed -f $(PINS_EDIT),cat) $(FLOORPLAN_DIR)/$(DESIGN).pins > $(HANDOFF_DIR)/checked.pins
+	$(PYTHON_EXE) scripts/pin_table.py --check $(HANDOFF_DIR)/checked.pins $(PIN_TABLE)
+
+# figures of the integration notes, from the hand-off run and the sign-off report of a build folder
+FIGURES_REPORT ?= $(SIGNOFF_OUT)/full/report.json
+FIGURES_COMMIT ?= $(shell git rev-parse --short HEAD)
+FIGURES_RUN ?= hand-off views of $(BUILD_DIR)
+
+integration-figures: $(HANDOFF_FILES) scripts/integration_figures.py
+	$(PYTHON_EXE) scripts/integration_figures.py $(BUILD_DIR) $(FIGURES_REPORT) $(FIGURES_COMMIT) "$(FIGURES_RUN)" \
+		doc/integration_figures.inc
 
 # layout picture from the placed DEF
 image: runs/images/place.png
