@@ -207,4 +207,6 @@ the registered ports and the scan chain capacity. These figures are derived in
        overlapping resets is specified in :doc:`interface`, section Pixel
        resets and COMMIT.
      - ``make sim-crossing`` (:doc:`verification`, section Configuration
-       crossing); the top-level testbench does not check the table's rows yet
+       crossing), and bench run ``pixreset`` for the table's rows that a
+       zero-delay simulation reaches (:doc:`verification`, section
+       Overlapping pixel resets)

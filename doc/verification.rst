@@ -95,8 +95,10 @@ checks every output pixel, the counters and the latency, and prints
    * - ``pixreset``
      - a pixel reset in mid-frame and mid-refill with a beat, a refill word
        and a bus access just after it, the snapshot's reset values, a pending
-       COMMIT cancelled, a new COMMIT restoring the settings
-     - 98,265
+       COMMIT cancelled, two pixel resets close together around one COMMIT,
+       a COMMIT from one cycle before a reset to well inside it, a new
+       COMMIT restoring the settings
+     - 138,509
    * - ``fabreset``
      - a fabric reset in mid-frame with a write in the first cycle after it,
        the snapshot kept, a pending COMMIT dropped, a later COMMIT taken
@@ -115,12 +117,88 @@ checks every output pixel, the counters and the latency, and prints
        meet a ``sof`` at offsets of −3 to +7 cycles from the crossing
      - 147,456
 
-All ten runs pass on 9059082 with ``FIGURE latency_cycles 32``, and
-``workload`` gives ``FIGURE pixels_per_cycle 1.000``. The build with
+All ten runs pass on the RTL of d61f5c6 with ``FIGURE latency_cycles 32``,
+and ``workload`` gives ``FIGURE pixels_per_cycle 1.000``. The build with
 ``N_CAND`` = 4 passes the same ten runs with the same figures, which shows
-that the latency does not depend on the candidate count. The ten runs take
-about 17 s when the testbench is built by Verilator directly and about 45 s
-through the simulator's front end, which ``make sim`` uses.
+that the latency does not depend on the candidate count. The ten runs took
+about 17 s when the testbench was built by Verilator directly and about 45 s
+through the simulator's front end, which ``make sim`` uses, before the run
+``pixreset`` grew by the overlapping resets below. On a loaded machine the
+ten runs of ``make sim`` now take about 106 s, ``pixreset`` 16 s of them.
+
+Overlapping pixel resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``pixreset`` checks the rows of the table in :doc:`interface`,
+section Pixel resets and COMMIT, that a zero-delay simulation can reach. Each
+case starts with STATUS cleared and the pixel path idle, so that no ``sof``
+takes the COMMIT unless the case sends one. Once both resets are over, the
+bench reads BUSY and STATUS and compares all three STATUS bits, then sends a
+short frame and checks every pixel against the reset values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 14 14
+
+   * - Case
+     - Row of the table
+     - STATUS expected
+     - Result
+   * - two resets, the second asserted at the first ``clk_pix`` cycle after
+       the first is released, no COMMIT
+     - none pending
+     - 0x2
+     - pass
+   * - COMMIT pending, two resets 1 and 2 ``clk_fab`` edges apart
+     - pending when PIX_IN_RESET rises for R1
+     - 0x6
+     - pass
+   * - COMMIT accepted as soon as PIX_IN_RESET reads 0 after R1, R2 at once
+     - still pending when it rises for R2
+     - 0x6
+     - pass
+   * - the same COMMIT taken at a ``sof`` and BUSY read 0 before R2
+     - acknowledged before it rises for R2, and the frame between the
+       resets uses it
+     - 0x2
+     - pass
+   * - COMMIT address phase at the ``clk_fab`` edge before the pin falls and
+       at the next five edges
+     - OKAY at offsets −1 to 1 (pending, or data phase as PIX_IN_RESET
+       rises), ERROR at 2 to 4 (address phase with PIX_IN_RESET at 1)
+     - 0x6 after OKAY, 0x2 after ERROR
+     - pass
+
+The bench's model now treats a COMMIT whose OKAY data phase ends while
+``rst_pix_n`` is low as cancelled at once, as the specification's rule for a
+COMMIT pending in a cycle with PIX_IN_RESET at 1 gives. The offsets count
+the ``clk_fab`` edges at which the address phase is taken, from 0 at the
+first edge after ``rst_pix_n`` falls. The bench also fails when a COMMIT at
+offset 3 or later, where PIX_IN_RESET is 1 whichever way its synchronizer
+resolves, is answered OKAY.
+
+Not checked: a COMMIT taken at a ``sof`` shortly before a reset, whose
+CANCELLED bit the specification leaves open within one ``clk_fab`` cycle; the
+cycle in which BUSY falls and CANCELLED rises; a request raised in the very
+cycle that registers R2; and the order of two synchronizers that resolve one
+edge in opposite ways, which a zero-delay simulation never shows. The earlier
+arming rule of the crossing (``tests/cases/arm_on_the_reset_edge.patch``)
+passes all these cases, so the finding itself is caught only by
+``make sim-crossing``.
+
+``tests/cases/commit_in_reset_not_cancelled.patch`` is the failing case. It
+leaves the COMMIT of the data phase out of the term that sets CANCELLED, so a
+COMMIT whose data phase meets the rise of PIX_IN_RESET is dropped without
+CANCELLED::
+
+    make sim-run RUN=pixreset SIM_PATCH=tests/cases/commit_in_reset_not_cancelled.patch
+
+It failed with::
+
+    ERROR 741191.7 ns: COMMIT at reset offset 1, OKAY: STATUS 0x00000002, expected 0x00000006
+
+The bench before these cases passed ``pixreset`` and ``registers`` on the
+same patch.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -552,8 +630,8 @@ on the present RTL and fail on the failing case.
 
 The bench checks the finding and the absence of a lost or stuck COMMIT. It
 does not check the timing of each row of the table in :doc:`interface`,
-section Pixel resets and COMMIT, and the top-level testbench does not check
-those rows yet.
+section Pixel resets and COMMIT. The top-level testbench checks the rows that
+a zero-delay simulation reaches (Testbench, Overlapping pixel resets).
 
 Clock trees
 -----------

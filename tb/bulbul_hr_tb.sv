@@ -1265,8 +1265,12 @@ module bulbul_hr_tb;
       ADDRESS_CSCALE: staging.cscale = final_revision ? int'(data[3:0]) : 0;
       ADDRESS_COMMIT: begin
         hold = staging;
-        commit_pending = 1'b1;
-        commit_time = result.done;
+        if (pix_in_reset) begin
+          status_cancelled = 1'b1;
+        end else begin
+          commit_pending = 1'b1;
+          commit_time = result.done;
+        end
       end
       ADDRESS_STATUS: begin
         if (data[1] && !pix_in_reset) begin
@@ -1884,6 +1888,28 @@ module bulbul_hr_tb;
     check_counters("registers");
   endtask
 
+  // STATUS and BUSY once the resets are over, and the reset values in the next frame
+  task automatic overlap_status(logic [31:0] status, string where, frame_plan_t plan);
+    logic [31:0] data;
+    int frame_id;
+    wait_pixel_status(1'b0);
+    read_register(ADDRESS_COMMIT, data);
+    if (data[0] !== 1'b0) begin
+      fail($sformatf("%s: BUSY reads 1 after the resets", where));
+    end
+    wait_not_busy();
+    read_register(ADDRESS_STATUS, data);
+    if (data !== status) begin
+      fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h", where, data, status));
+    end
+    frame_id = next_frame_id;
+    send(plan);
+    if (frames[frame_id].settings[0] != SETTINGS_RESET) begin
+      fail($sformatf("bench: %s: the frame after the resets did not take the reset values", where));
+    end
+    check_counters(where);
+  endtask
+
   task automatic run_pixreset();
     frame_plan_t plan;
     logic [31:0] data;
@@ -1985,6 +2011,75 @@ module bulbul_hr_tb;
         fail($sformatf("STATUS 0x%08h after a COMMIT cancelled by a short reset", data));
       end
       check_counters($sformatf("pixreset, short reset %0d", k));
+    end
+
+    // two pixel resets close together around one COMMIT, STATUS read once both are over
+    for (int k = 0; k < 3; k++) begin
+      write_register(ADDRESS_STATUS, 32'h6);
+      if (k == 0) begin
+        pixel_reset(2);
+        pixel_reset(1);
+        overlap_status(32'h2, "two pixel resets without a COMMIT", short_frame);
+      end else begin
+        configure(one_line);
+        pixel_reset(2);
+        repeat (k) @(posedge clk_fab);
+        pixel_reset(1 + k);
+        overlap_status(32'h6, $sformatf("two pixel resets %0d clk_fab edges apart with a COMMIT pending", k), short_frame);
+      end
+    end
+
+    // a COMMIT accepted as soon as PIX_IN_RESET falls, and the second reset before a sof takes it
+    write_register(ADDRESS_STATUS, 32'h6);
+    stage(one_line);
+    pixel_reset(2);
+    wait_pixel_status(1'b0);
+    commit();
+    pixel_reset(2);
+    overlap_status(32'h6, "COMMIT between two resets", short_frame);
+
+    // the same COMMIT taken at a sof and acknowledged before the second reset
+    write_register(ADDRESS_STATUS, 32'h6);
+    stage(programmed);
+    pixel_reset(2);
+    wait_pixel_status(1'b0);
+    commit();
+    idle_pixels(40);
+    frame_before = next_frame_id;
+    send(short_frame);
+    wait_not_busy();
+    if (frames[frame_before].settings[0] != programmed) begin
+      fail("bench: the COMMIT between two resets did not reach the frame between them");
+    end
+    pixel_reset(2);
+    overlap_status(32'h2, "COMMIT acknowledged between two resets", short_frame);
+
+    // COMMIT from one clk_fab cycle before the reset to well inside it: OKAY is cancelled, ERROR changes nothing
+    for (int k = 0; k < 6; k++) begin
+      write_register(ADDRESS_STATUS, 32'h6);
+      stage(one_line);
+      fork
+        begin
+          @(posedge clk_fab);
+          @(posedge clk_fab);
+          assert_pixel_reset();
+          repeat (10) @(posedge clk_pix);
+          release_pixel_reset();
+        end
+        begin
+          @(posedge clk_fab);
+          repeat (k) @(posedge clk_fab);
+          bus('{op(1'b1, ADDRESS_COMMIT)}, results);
+        end
+      join
+      if (k >= 4 && !results[0].error) begin
+        fail($sformatf("COMMIT at reset offset %0d got OKAY", k - 1));
+      end
+      if (results[0].error) begin
+        overlap_status(32'h2, $sformatf("COMMIT at reset offset %0d, ERROR", k - 1), short_frame);
+      end else begin
+        overlap_status(32'h6, $sformatf("COMMIT at reset offset %0d, OKAY", k - 1), short_frame);
+      end
     end
 
     // a new COMMIT restores the programmed settings
