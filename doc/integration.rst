@@ -6,7 +6,9 @@ holds two instances, one for each half of the panel, and each one wraps
 around the south and west sides of its motion-compensation block, which sits
 in the notch. The block is timed at the slow corner (1.08 V, 125 C) for setup
 and at every corner for hold. Its ports and registers are specified in
-:doc:`interface`, and its design in :doc:`plan`.
+:doc:`interface`, and its design in :doc:`plan`. Both revisions have the same
+outline, pins, SRAM placement and power grid, so the chip floorplan does not
+change between them.
 
 Outline
 -------
@@ -14,118 +16,110 @@ Outline
 The block's footprint is an L, a rectangle in the ratio 1.4:1 with its
 north-east quarter left free for the motion-compensation block. The die
 rectangle that encloses it is larger than the block, and the notch belongs to
-the chip. The notch is blocked in the block on every layer from Metal1 to
-TopMetal1. The outline is identical in both revisions.
+the chip. Inside the block, cells and macros keep the core margin from every
+edge of the L, the notch edges included.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+The abstract (LEF) is the die rectangle with its obstructions on Metal1 to
+TopMetal1 cut to the L, and the L is also given on the OVERLAP layer. The chip's
+placer can therefore put the motion-compensation block in the notch, and its
+router can use every layer there. Over the L the chip routes on TopMetal2
+only.
 
-   * - Figure
-     - Value
-   * - die rectangle (``W`` × ``H``)
-     - 3,175.68 × 2,268.00 um, 7.20 mm2
-   * - notch, north-east corner
-     - 1,587.84 × 1,134.00 um
-   * - inner corner of the notch, from the south-west corner
-     - (1,587.84, 1,134.00) um
-   * - footprint, the L
-     - 5.40 mm2
-   * - keep-out of cells and macros from every edge, the notch included
-     - 30.24 um
+The figures below depend on the layout. They are written by
+``make integration-figures`` from the hand-off views of one build folder, and
+the table titles name the run and commit that they come from.
 
-The block's LEF view is the bounding rectangle. Its L shape must be given on
-the OVERLAP layer, and its routing obstructions must cover the L only, so
-that the chip's placer and router can use the notch.
+.. include:: integration_figures.inc
+
+Note that the pins on the two notch edges end 0.65 um inside the L, because
+the block's own router keeps that spacing to the notch. In the abstract they
+lie inside the L's obstruction, so the chip's router cannot reach them from the
+notch until the pins are drawn out to the notch edge.
 
 Pins
 ----
 
-Signal pins lie on the die edge, on Metal3 along the edges that run north to
-south and on Metal2 along the edges that run east to west. Within a group the
-pins follow the dictionary order of their names (``ahb_addr[0]`` to
+Signal pins lie on the edges of the L, on Metal3 along the edges that run
+north to south and on Metal2 along the edges that run east to west. Within a
+group the pins follow the dictionary order of their names (``ahb_addr[0]`` to
 ``ahb_addr[11]``, then ``ahb_rdata[0]``), from the first pin northwards or
-eastwards.
+eastwards. The clock and reset of the pixel domain are at the notch's inner
+corner, the refill streams enter the south edge through the gaps between the
+SRAM columns, and the fabric clock, the AHB-Lite port and scan are on the west
+edge. Positions are pin centres in um from the south-west corner of the die.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 38 10 22 12
+.. include:: bulbul_hr_pins.inc
 
-   * - Edge
-     - Pins in order
-     - Layer
-     - First pin
-     - Step (um)
-   * - notch, west
-     - ``clk_pix``, ``rst_pix_n``, ``mv_*``
-     - Metal3
-     - y = 1,144.08, 10 um north of the inner corner
-     - 1.68
-   * - notch, south
-     - ``ip_*``
-     - Metal2
-     - x = 1,597.92, 10 um east of the inner corner
-     - 1.92
-   * - east, below the notch
-     - ``px_*``
-     - Metal3
-     - y = 934.08, 200 um south of the notch
-     - 1.68
-   * - south
-     - ``rf_prev_*``
-     - Metal2
-     - x = 824.64, in the gap east of the west column of SRAMs
-     - 0.96
-   * - south
-     - ``rf_next_*``
-     - Metal2
-     - x = 1,860.00, in the first gap of the south leg
-     - 0.96
-   * - west
-     - ``clk_fab``, ``rst_fab_n``, ``ahb_*``, ``scan_*``
-     - Metal3
-     - y = 1,360.80, at 0.6 ``H``
-     - 1.68
+The same order is kept in ``doc/bulbul_hr_pins.csv``, one line per pin bit
+with its order, name, edge, layer and centre, for the neighbours' own pin
+placement. The floorplan step writes the order to
+``build/bulbul_hr/floorplan/bulbul_hr.pins``, and ``make pin-table`` writes
+the committed table and file from it. ``make pins-check`` fails when the
+committed file differs from what the floorplan wrote, and
+``make handoff-final`` runs the same check on the final revision's
+floorplan. Both revisions therefore give the same pin order, and the final
+revision's sign-off holds its pins and their order to the base's floorplan
+database in its frozen check.
 
-The positions are in um from the block's south-west corner. The floorplan
-step writes the pin order file ``build/bulbul_hr/floorplan/bulbul_hr.pins``,
-which goes to the neighbours with the hand-off views. It has one line per pin
-bit (335 in all) with the pin name, its edge, its layer and the centre of its
-shape in um from the south-west corner, in the order of the table above.
+``tests/cases/pin_order_swapped.sed`` is the check's failing case. It moves
+``mv_data[0]`` behind ``mv_data[1]`` in a copy of the floorplan's file::
+
+    make pins-check PINS_EDIT=tests/cases/pin_order_swapped.sed
+
+On the layout of 39ac42d the check failed with::
+
+    pin_table: doc/bulbul_hr_pins.csv:5 differs from build/bulbul_hr/handoff/checked.pins: committed '3,mv_data[0],notch_west,Metal3,1586.690,1147.440', built '3,mv_data[1],notch_west,Metal3,1586.690,1149.120'
 
 Supplies
 --------
 
-The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps. They are
-5.0 um wide, run north to south over the L up to the notch, and repeat every
-100 um for each net. The block routes signals on Metal1 to Metal5 and its supply on
-TopMetal1, so the chip must not route over the block below TopMetal2.
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, which
+run north to south over the L and stop short of the notch (Layout figures).
+The block routes signals on Metal1 to Metal5 and its supply on TopMetal1, so
+the chip must not route over the block below TopMetal2. The SRAMs' array
+supply is joined to ``VDD`` inside the block, and the block has no other
+supply.
 
-The chip is assumed to run TopMetal2 straps east to west over the block, 5.0 um
-wide or more, with the straps of each net at most 200 um apart, and to drop a
-TopVia2 array of at least four cuts at every crossing of a TopMetal2 strap with
-a TopMetal1 strap of the same net. The block's static drop is signed off from
-these crossings, within 2% of the supply on each rail. The chip's own drop up
-to the crossings adds to it and must come out of the chip's share of the
-supply tolerance.
+The chip must run TopMetal2 straps east to west over the block, 5.0 um wide or
+more, and drop a TopVia2 array of at least four cuts at every crossing of a
+TopMetal2 strap with a TopMetal1 strap of the same net. The block's static drop
+is signed off with these crossings as its feed points.
 
-.. list-table:: Supply figures (estimate)
+.. list-table:: TopMetal2 straps assumed at sign-off
    :header-rows: 1
-   :widths: 60 40
+   :widths: 16 30 54
 
-   * - Figure
-     - Value
-   * - power at 1.2 V, 25 C, 155 MHz, every line active
-     - 198 mW
-   * - current per rail
-     - 165 mA
-   * - current through one feed at the assumed pitch
-     - 1.2 mA
-   * - block drop from the feeds
-     - 0.7 mV
+   * - Net
+     - Pitch (um)
+     - Centres, y in um from the south edge of the block
+   * - ``VSS``
+     - 200
+     - 200, 400, 600 and so on up to the north edge
+   * - ``VDD``
+     - 200
+     - 100, 300, 500 and so on up to the north edge
 
-Clocks and resets
------------------
+Each crossing of these straps with a TopMetal1 strap of the same net is a
+feed point, so the feeds lie at the x of every TopMetal1 strap (Layout
+figures) and the y of every TopMetal2 strap above. ``make power-sources``
+writes them from the block's power grid to the sign-off configuration
+(``signoff/bulbul_hr.power.toml``). The static drop is signed off for these
+positions only. TopMetal2 straps at another pitch or offset need the drop to
+be checked again with their own feed points.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The specification allows the block a static drop of 2% of the supply on each
+rail, 24 mV at 1.2 V, counted from the TopVia2 feeds. That is the block's
+share of the chip's static drop budget. The chip's own drop from its supply
+pads down to the feeds adds to it and must fit in the rest of the chip's
+budget. The drop measured by sign-off at the power of the testbench's
+sustained workload (Layout figures) leaves most of the block's share unused,
+but only the 2% is held by sign-off, so the chip should plan with that.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -140,10 +134,32 @@ Clocks and resets
    * - ``clk_fab``
      - 100 MHz fabric clock, asynchronous to ``clk_pix``. It carries the
        25 MHz scan clock in shift mode.
+
+Each clock has a tree of its own inside the block, from its pin to every
+register and SRAM (Layout figures, clock insertion delay). The SRAMs are
+clocked ahead of the registers, which gives their read paths the margin
+described in :doc:`plan`, section Read path. The port budgets count from the
+mean arrival at the block's registers, so the chip sees each port as if its
+register were clocked that mean insertion delay after the clock pin. To line
+the block's port registers up with the neighbours' registers, the chip's
+tree must reach ``clk_pix`` earlier by the mean insertion delay of the
+registers at each corner. Each timing model gives the shortest and longest
+clock path from each clock pin, the SRAMs included, against the clock's slew
+at the pin.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Port
+     - Requirement
    * - ``rst_pix_n``
-     - Asynchronous, active low, asserted and released at any time. The
-       block releases its pixel domain two ``clk_pix`` edges after the pin
-       rises.
+     - Asynchronous, active low, asserted and released at any time, low for
+       at least one ``clk_pix`` cycle. The block releases its pixel domain
+       two ``clk_pix`` edges after the pin rises.
    * - ``rst_fab_n``
      - Active low, asserted asynchronously and released synchronously to
        ``clk_fab`` by a register on that clock, within the fabric port
@@ -151,8 +167,95 @@ Clocks and resets
        for at least four ``clk_pix`` cycles (three ``clk_fab`` cycles),
        because the pixel side sees it through a synchronizer.
 
-The port budgets are counted from the mean clock arrival at the block's
-registers. They are listed in :doc:`plan_timing`, section Port budgets.
+Each domain needs its own clock running to leave reset, and ``clk_pix``
+must also run while ``rst_fab_n`` is low, because the pixel side of both
+handshakes sees the fabric reset through a synchronizer. The domains need no
+order. At power-up both resets are held low until both clocks run, and may
+then be released in either order. Software must wait until it reads
+PIX_IN_RESET as 0 before it writes COMMIT, since a COMMIT while the pixel
+domain is in reset is refused.
+
+Each domain may also be reset alone at any time, in mid-traffic. While the
+pixel domain is in reset, both ``rf_*_ready`` are 0, pixel beats are dropped
+and ``px_valid`` is 0. After it, the pixel path passes pixels through until
+the next start of frame, and the refill streams discard words until their
+own ``sof``. A fabric reset alone leaves the pixel traffic running with the
+last settings taken. The effect of each reset is given in :doc:`interface`,
+section Resets.
+
+Scan and test modes
+-------------------
+
+The block has two modes. In the functional mode ``scan_en`` and
+``scan_mode`` are 0. In shift mode both are 1 and both clock ports carry the
+25 MHz scan clock. Clock gates are then enabled through their test enable
+and the pixel reset synchronizer is bypassed, so ``rst_pix_n`` and
+``rst_fab_n`` must be held high during shift.
+
+Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]`` and at
+most 2,000 flops in a chain. Chains 0 to 14 are clocked by ``clk_pix`` and
+chain 15 by ``clk_fab``. Only shift is timed, so a capture at the functional
+clock rate is not covered by the block's sign-off. The SRAMs' BIST inputs are
+tied off inside the block, so the memories have no test access of their own
+at the block's pins.
+
+Port budgets
+------------
+
+A budget is the delay outside the block that the chip may use, counted from
+the mean clock arrival at the block's registers. The minimum delay of every
+port is 0. Inputs are assumed to be driven by ``sg13g2_buf_4`` (the clock
+ports by ``sg13g2_buf_8``), and every output drives 20 fF.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 22 34 12 16 16
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - vector and interpolated pixel
+     - ``mv_*``, ``ip_*``
+     - clk_pix
+     - 2.3
+     -
+   * - refill streams
+     - ``rf_*_valid``, ``rf_*_sof``, ``rf_*_data``, ``rf_*_ready``
+     - clk_pix
+     - 3.2
+     - 3.2
+   * - output pixel stream
+     - ``px_*``
+     - clk_pix
+     -
+     - 2.9
+   * - AHB-Lite
+     - ``ahb_*``
+     - clk_fab
+     - 5.0
+     - 5.0
+   * - fabric reset
+     - ``rst_fab_n``
+     - clk_fab
+     - 5.0
+     -
+   * - scan, pixel chains
+     - ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
+     - clk_pix
+     - 1.0
+     - 1.0
+   * - scan, fabric chain
+     - ``scan_in[15]``, ``scan_out[15]``
+     - clk_fab
+     - 1.0
+     - 1.0
+
+In shift mode every input and output has 10.0 ns on the 40 ns scan clock.
+``rst_pix_n`` has no budget in the functional mode, because it only reaches
+the reset synchronizer there. The budgets inside the block and the timing
+exceptions are given in :doc:`plan_timing`.
 
 AHB-Lite port
 -------------
@@ -164,17 +267,6 @@ response. The slave inserts no wait state on OKAY. The registers and the bus
 rules are in :doc:`interface`, sections Registers and Bus rules. The block
 has no interrupt, so software polls STATUS and reads the counters, which lag
 the pixel domain by at most 40 fabric cycles.
-
-Scan
-----
-
-Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]`` and at
-most 2,000 flops in a chain. Chains 0 to 14 are clocked by ``clk_pix`` and
-chain 15 by ``clk_fab``. In shift mode ``scan_mode`` and ``scan_en`` are 1 and
-both clock ports carry the 25 MHz scan clock. The reset synchronizer is then
-bypassed, so ``rst_pix_n`` must be held high during shift like ``rst_fab_n``.
-``scan_en`` and ``scan_mode`` are 0 in functional operation. Only shift is timed, so a
-capture at the functional clock rate is not covered by the block's sign-off.
 
 Neighbours
 ----------
@@ -196,8 +288,8 @@ two cycles later than that. This leaves a window of about one line period for
 each line of 256 words, which the block takes at up to 0.75 words per cycle
 during a line and one word per cycle between lines. ``rf_*_ready`` comes from
 a register, so a held stream may have had up to two more words taken into the
-port's buffer, where they wait until the rule allows them. A stream that falls behind makes the block pass lines
-through and count them in UNDERRUN.
+port's buffer, where they wait until the rule allows them. A stream that
+falls behind makes the block pass lines through and count them in UNDERRUN.
 
 The next frame's lines 0 to 5 are taken only after the pixel path has
 finished its frame, and line 0 of the next frame is processed only if lines 0
@@ -215,10 +307,88 @@ next. The block then fills that frame's lines 0 to 5 before the pixel start of
 frame. ``rf_*_ready`` comes from a register and rises one cycle after the
 pixel domain leaves reset.
 
-Hand-off
---------
+Revisions
+---------
 
-The Makefile builds the hand-off views of both revisions: GDS, LEF, Liberty,
-the netlist, SPEF and the SDC of each mode, with the pin order file. The
-final revision keeps the base's outline, pins, SRAM placement and power grid,
-so the chip floorplan does not change between them.
+The base revision ships first. The final revision adds a chroma term to each
+candidate's score, with its scale in the CSCALE register, which the base
+reserves and reads as zero (:doc:`interface`, section Final revision). For
+the chip the two differ only in the items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base
+     - Final
+   * - ID register
+     - 0x4842_0100
+     - 0x4842_0101
+   * - CSCALE at 0x014
+     - reads 0, writes are ignored
+     - read and write, reset value 0
+   * - netlist, parasitics and timing models
+     - its own
+     - its own, about 8% more logic on the match path
+   * - outline, abstract, pins and pin order, SRAM placement, power grid
+     - as in this page
+     - identical to the base
+   * - pixel latency, port budgets, clocks, resets, scan chains and modes
+     - as in this page
+     - identical to the base
+
+With CSCALE at 0 the final revision gives the base's output pixels. The
+figures on this page are the base's. The final revision's insertion delay
+and power come with its own hand-off run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the base revision to
+``build/bulbul_hr/handoff/``, and ``make handoff-final`` writes those of the
+final revision to ``build/bulbul_hr_final/handoff/``. Each folder holds the
+files below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``bulbul_hr.gds``
+     - the layout, merged with the kit's cells and SRAMs
+   * - ``bulbul_hr.lef``
+     - the abstract, with the L on OVERLAP and as obstruction on Metal1 to
+       TopMetal1
+   * - ``bulbul_hr_slow.lib``, ``bulbul_hr_typical.lib``,
+       ``bulbul_hr_fast.lib``
+     - the timing model of each corner (slow 1.08 V 125 C, typical 1.2 V
+       25 C, fast 1.32 V −40 C, with the SRAMs' fast view at −55 C) in the
+       functional mode, each written in a
+       session of its own from the extracted layout and from the
+       functional constraints without their driving cells
+   * - ``bulbul_hr.v``
+     - the routed netlist, without fill cells
+   * - ``bulbul_hr_slow.spef``, ``bulbul_hr_typical.spef``,
+       ``bulbul_hr_fast.spef``
+     - the parasitics of each corner, extracted with the kit's rules, with
+       the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+       corner
+   * - ``bulbul_hr_func.sdc``, ``bulbul_hr_shift.sdc``
+     - the constraints of each mode, written by the timer after reading the
+       committed ones on this layout, so that every port budget names the
+       register of mean arrival as its reference pin
+   * - ``bulbul_hr.pins``
+     - the pin order that the floorplan step wrote
+
+The kit's calibrated extraction rules are a nominal set. Its maximum and
+minimum rule sets, which come from another extractor, put the capacitance of
+a wire about 11% above and below it, so the slow and fast files scale the
+nominal capacitance by that spread and leave the resistance as it is. These
+are the same RC corners at which sign-off times the block, so the models
+agree with the signed-off timing. The models are written from constraints
+without ``set_driving_cell``, because a model would otherwise count the
+clock port's driver into every arc. Path exceptions given with ``-through``
+or ``-to`` are left out of a model, so it can be slightly pessimistic across
+the two clock domains.

@@ -43,6 +43,12 @@ resets. The commands and their options are kept in the tools folder.
        with the kit's cell models
      - as for ``make xcheck``, or the log has no line saying that no control
        output was unknown
+   * - ``make pins-check``
+     - the pin file that the floorplan step wrote against the committed pin
+       order (``doc/bulbul_hr_pins.csv`` and the integration notes' table);
+       its failing case is given in the integration notes, section Pins
+     - a pin differs in name, place in the order, edge, layer or centre, or
+       the file is missing or has a line that cannot be read
    * - ``make sim-crossing``
      - the register file and the configuration crossing with synchronizers
        that resolve a late change either way, through 40,000 trials of two
