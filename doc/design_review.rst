@@ -210,3 +210,35 @@ the registered ports and the scan chain capacity. These figures are derived in
        crossing), and bench run ``pixreset`` for the table's rows that a
        zero-delay simulation reaches (:doc:`verification`, section
        Overlapping pixel resets)
+   * - 18
+     - A reset pin left floating in the netlist, or a register whose reset
+       is lost in the layout, passed the four-state reset simulation. It ran
+       on the RTL only, where an ``if`` on an unknown reset takes its
+       ``else`` branch and the unknown never reaches a port.
+     - medium
+     - The same simulation runs on the routed netlist with the kit's cell
+       models, whose flip-flops keep an unknown reset unknown. What stays
+       unknown after reset is listed in :doc:`verification`.
+     - ``make xcheck-netlist`` and its failing case (:doc:`verification`,
+       section Routed netlist)
+   * - 19
+     - The refill unit's cycle-exact testbench was said to be kept outside
+       the repository and was last moved to the refill timing once, by
+       hand. A change to the refill timing could not be checked from the
+       repository.
+     - medium
+     - The refill unit has its own testbench in ``tb/``, written from the
+       interface specification and the plan, with the acceptance held to
+       the plan's two-cycle window.
+     - ``make sim-refill`` and its failing case (:doc:`verification`,
+       section Refill unit)
+   * - 20
+     - The verification notes said that the equivalence proof had not been
+       run on a routed netlist, that the testbench had not been run on a
+       netlist and that the scan shift simulation ran before the clock tree.
+       CI ran the proof and the scan shift simulation on the final stage,
+       and sign-off's gatesim check had run the testbench on both netlists.
+     - low
+     - The notes say what CI and the whole sign-off run do, and name the
+       netlists and commits that each result comes from.
+     - :doc:`verification`, sections Scan shift and Not covered

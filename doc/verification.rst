@@ -4,10 +4,19 @@ Verification
 The block is verified against the interface specification by a
 self-checking top-level testbench that compares every output pixel with the
 reference model, and by sign-off's checks of coverage, mutants, equivalence,
-crossings, timing and the layout. The project's own checks are the
-equivalence proof of the flow's last netlist, which CI runs on every landing,
-a scan shift simulation of every chain and a four-state simulation of both
-resets. The commands and their options are kept in the tools folder.
+crossings, timing and the layout. The project's own checks are listed below.
+The commands and their options are kept in the tools folder.
+
+On every landing CI (``make ci``) runs sign-off's lock, design, bench,
+coverage and mutant checks on the RTL, the flow to the GDS, the equivalence
+proof of the final stage's netlist against the RTL, sign-off's macro,
+placement, grid, routing, antenna and slack checks on the routed design and
+its early checks on the placed one, the floorplan check, the clock tree
+check, the four-state reset simulation of the RTL and the scan shift
+simulation of the final stage's netlist. The other targets in the table run
+by hand. Sign-off's remaining checks, among them the testbench on the
+synthesized and the final netlist, run only in the whole sign-off run
+(``make signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +448,10 @@ inverted. The table gives the first run, on a placed database.
      - 197 cycles
      - pass
 
-The 16 chains hold all 18,493 flops. On 9059082 they hold 18,735 flops with
-1,236 in the longest chain, and the shift simulation has not been repeated
-there. The whole target takes about 5 s, of which the build of the simulation
-takes 4 s and the 1,540 shift cycles a tenth of a second.
+In that first run the 16 chains held all 18,493 flops. The routed databases
+of 452b17d and 39ac42d hold 18,735, all on chains, and every chain passes on
+both. On the routed database of 39ac42d the whole target took 17 s, with the
+netlist, the chain trace and the build of the simulation.
 
 ``tests/cases/scan_skip_flop.tcl`` is the failing case. It connects the SCD
 pin of the first scan flop that is fed straight from another flop to that
@@ -735,11 +744,20 @@ Not covered
 -----------
 
 The scan simulation checks shift only. Capture, timing and fault coverage are
-not simulated. The cells have no delays, and the check runs on the placed
-database, before the clock tree, so it must be run again on the routed
-database once the flow reaches it. The SRAMs and their BIST ports are not
-tested. The equivalence proof has not yet been run on a routed netlist, and
-the testbench has not been run on a netlist.
+not simulated. It runs on the routed netlist, with the clock tree and the
+hold buffers, but the cells have no delays. The SRAMs and their BIST ports
+are not tested.
+
+The equivalence proof covers the functional mode only, with ``scan_en`` held
+at 0, and does not look for glitches on clocks and resets.
+
+The testbench has been run on netlists only by sign-off's gatesim check in
+the whole sign-off run, outside CI. On 452b17d that check passed with 20 of
+20 items (run record "First whole sign-off run"). By sign-off's own
+description it runs every testbench run on the synthesized and on the final
+netlist in Verilator, with the cells' Liberty functions and no delays, from
+three random starts and from all ones. The project's own make targets run
+the testbench on the RTL only.
 
 The reset simulation checks only that the control outputs are known, not
 their values, which the top-level testbench checks. Unknown data outputs,
