@@ -223,7 +223,7 @@
        end
        if (line != plan.lines - 1) begin
          repeat (plan.line_gap + (plan.gap_spread > 0 ? pixel_random.range(0, plan.gap_spread) : 0)) idle_pixel();
-@@ -1572,10 +1657,10 @@
+@@ -1576,10 +1661,10 @@
      release_pixel_reset();
      repeat (10) @(posedge clk_fab);
      read_register(ADDRESS_ID, id);
@@ -237,7 +237,7 @@
      wait_pixel_status(1'b0);
      if (commit_now) begin
        configure(settings);
-@@ -1597,6 +1682,7 @@
+@@ -1601,6 +1686,7 @@
      settings = SETTINGS_RESET;
      settings.phase = phase;
      settings.height = height;
@@ -245,7 +245,7 @@
      return settings;
    endfunction
  
-@@ -1722,10 +1808,12 @@
+@@ -1726,10 +1812,12 @@
      settings[1].base = 0;
      settings[1].shift = 0;
      settings[1].bonus = 15;
@@ -258,7 +258,7 @@
      settings[3] = settings_with(128, 12);
      settings[3].base = 7;
      settings[3].shift = 15;
-@@ -1765,6 +1853,7 @@
+@@ -1769,6 +1857,7 @@
      expect_register(ADDRESS_COUNT1, 32'h0, "COUNT1 after reset");
      expect_register(ADDRESS_COUNT2, 32'h0, "COUNT2 after reset");
      expect_register(ADDRESS_COMMIT, 32'h0, "COMMIT idle");
@@ -266,7 +266,7 @@
  
      // unused bits
      bus('{op(1'b1, ADDRESS_CTRL, 32'hFFFF_FFFF), op(1'b1, ADDRESS_PHASE, 32'hFFFF_FFFF),
-@@ -2023,14 +2112,15 @@
+@@ -2118,14 +2207,15 @@
          wait (lines_done == 4);
          bus('{op(1'b1, ADDRESS_PHASE, 32'h33), op(1'b0, ADDRESS_WEIGHT), op(1'b0, ADDRESS_CTRL),
                op(1'b0, ADDRESS_HEIGHT), op(1'b0, ADDRESS_WEIGHT), op(1'b0, ADDRESS_COMMIT),
@@ -286,7 +286,7 @@
          end
        end
      join
-@@ -2209,6 +2299,7 @@
+@@ -2304,6 +2394,7 @@
      two = settings_with(192, 16);
      two.base = 11;
      two.bonus = 9;
@@ -294,7 +294,7 @@
      start_up(one);
      start_refill();
      plan = default_plan();
-@@ -2244,6 +2335,143 @@
+@@ -2339,6 +2430,143 @@
      check_counters("settings");
    endtask
  
@@ -438,7 +438,7 @@
    initial begin : main
      realtime limit;
      $timeformat(-9, 1, " ns", 0);
-@@ -2262,6 +2490,7 @@
+@@ -2357,6 +2585,7 @@
        "framing": run_framing();
        "align": run_align();
        "settings": run_settings();
