@@ -139,7 +139,10 @@ that the latency does not depend on the candidate count. The ten runs took
 about 17 s when the testbench was built by Verilator directly and about 45 s
 through the simulator's front end, which ``make sim`` uses, before the run
 ``pixreset`` grew by the overlapping resets below. On a loaded machine the
-ten runs of ``make sim`` now take about 106 s, ``pixreset`` 16 s of them.
+ten runs of ``make sim`` now take about 106 s, ``pixreset`` 16 s of them, and
+sign-off's bench check, run alone with two jobs, passes all ten with 34.3 s
+of simulation (``rtl_simulation_s``), against the 40 s that sign-off asks
+of the runs together.
 
 Overlapping pixel resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
