@@ -31,10 +31,8 @@ the table titles name the run and commit that they come from.
 
 .. include:: integration_figures.inc
 
-Note that the pins on the two notch edges end 0.65 um inside the L, because
-the block's own router keeps that spacing to the notch. In the abstract they
-lie inside the L's obstruction, so the chip's router cannot reach them from the
-notch until the pins are drawn out to the notch edge.
+The pins on the two notch edges end on the notch edge, so the chip's router
+reaches them from the notch.
 
 Pins
 ----

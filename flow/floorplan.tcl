@@ -191,9 +191,18 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 set notch [list [expr {$width / 2}] [expr {$height / 2}] $width $height]
 set notch_keepout [list [expr {$width / 2 - $core_margin}] [expr {$height / 2 - $core_margin}] $width $height]
 create_blockage -region $notch_keepout
+# The notch pins end on the notch's edge. The blockage on their layers stands
+# back by the router's spacing to wide metal, which still keeps every wire of
+# the block out of the notch.
 foreach name $blocked_layers {
     set layer [$tech findLayer $name]
-    odb::dbObstruction_create $block $layer {*}[lmap value $notch {um $value}]
+    lassign $notch x0 y0 x1 y1
+    if {$name eq $pin_layer_horizontal} {
+        set x0 [expr {$x0 + $notch_pin_clearance}]
+    } elseif {$name eq $pin_layer_vertical} {
+        set y0 [expr {$y0 + $notch_pin_clearance}]
+    }
+    odb::dbObstruction_create $block $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {um $value}]
 }
 
 # rows end at the notch keep-out
@@ -286,9 +295,7 @@ set pin_order {}
 set half_width [expr {$width / 2}]
 set half_height [expr {$height / 2}]
 
-# Pins on the notch edges stand 0.65 um off the notch's blockage, which is
-# wide metal to the router and wants 0.6 um of spacing.
-set notch_pin_offset [expr {0.65 + $notch_pin_length / 2}]
+set notch_pin_offset [expr {$notch_pin_length / 2}]
 
 # notch west edge: clock and reset at the inner corner, then the vector stream
 set notch_west [concat clk_pix rst_pix_n [ports_like mv_*]]

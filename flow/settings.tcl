@@ -77,6 +77,7 @@ set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopVia1 TopMetal1}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set notch_pin_length 1.0
+set notch_pin_clearance 0.6
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # power grid
