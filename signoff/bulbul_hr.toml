@@ -14,7 +14,7 @@ def = "$build/$layout/bulbul_hr.def"
 gds = "$build/final/bulbul_hr.gds"
 
 # The kit's extra rules run on one core, and at this die size they would take
-# several hours; a release run includes them.
+# several hours. A release run of a design over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
 
