@@ -222,8 +222,8 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off measures code coverage and mutant detection on the testbench's ten
-runs. Both pass, coverage in the run recorded by the figures below and the
-mutants after the tests described below were added (commit e598014).
+runs. Both pass. The figures below are from the run on d61f5c6, after the
+tests described below were added.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +233,13 @@ mutants after the tests described below were added (commit e598014).
      - Measured
      - Sign-off's bar
    * - lines
-     - 806 of 806 (100%)
+     - 812 of 812 (100%)
      - 90%
    * - branches
-     - 289 of 290 (99.7%)
+     - 287 of 288 (99.7%)
      - 90%
    * - mutants caught, all modules
-     - 27 of 30 (90%)
+     - 26 of 30 (86.7%)
      - 85% (26 of 30)
    * - mutants caught, control logic
      - 16 of 20 (80%)
@@ -253,8 +253,8 @@ strengthened: ``px_valid`` and both ``rf_*_ready`` must fall before the next
 clock edge after ``rst_pix_n`` falls, framing errors are placed at columns
 across a block, one- and two-cycle pixel resets cancel a pending COMMIT just
 before a start of frame, the phases include odd values, a frame runs with
-ENABLE at 0, and lines follow each other with varied gaps. Seven survivors
-remain and are not caught by any test:
+ENABLE at 0, and lines follow each other with varied gaps. Eight survivors
+remain and are not caught by the testbench:
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +280,11 @@ remain and are not caught by any test:
    * - fetches kept on for lines that pass through
      - the specification does not say whether such lines are fetched, so no
        pixel shows it
+   * - the pixel side of the snapshot handshake armed without the request
+       seen low
+     - the request falls one ``clk_fab`` cycle after the fabric's view of the
+       pixel reset, which is before the pixel side can arm at 6.45 ns and
+       10 ns, and the crossing bench catches it with ``clk_fab`` at 20 ns
 
 Refill unit
 -----------
@@ -645,6 +650,13 @@ Each of its 18 failing trials is a COMMIT that was reported CANCELLED while
 the pixel side used it. With the synchronizer of the RTL in place of the model,
 the failing case passes, as the top-level testbench does. Seeds 2 and 3 pass
 on the present RTL and fail on the failing case.
+
+``tests/cases/arm_without_request_low.patch`` is the mutant that survives
+sign-off's mutant check (see Coverage and mutants). With the specified
+clocks the bench passes on it, and with a 20 ns fabric clock it fails 5,323 of
+40,000 trials while the present RTL passes::
+
+    make sim-crossing CROSSING_FAB_PERIOD_NS=20 CROSSING_PATCH=tests/cases/arm_without_request_low.patch
 
 The bench checks the finding and the absence of a lost or stuck COMMIT. It
 does not check the timing of each row of the table in :doc:`interface`,

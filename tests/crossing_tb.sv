@@ -11,9 +11,12 @@ module crossing_tb;
 
   always #3.225 clk_pix = ~clk_pix;
 
+  real fab_period_ns = 10.0;
+
   initial begin
+    void'($value$plusargs("fab_period_ns=%f", fab_period_ns));
     #1.7;
-    forever #5.0 clk_fab = ~clk_fab;
+    forever #(fab_period_ns / 2.0) clk_fab = ~clk_fab;
   end
 
   logic rst_pix_n = 1'b1;
