@@ -70,6 +70,7 @@ xcheck: $(XCHECK_RTL) tests/reset_xcheck_tb.sv tests/sg13g2_slgcp_1.sv
 # configuration crossing with synchronizers that resolve a late change either way
 CROSSING_SEED ?= 1
 CROSSING_TRIALS ?= 40000
+CROSSING_FAB_PERIOD_NS ?= 10.0
 CROSSING_PATCH ?=
 CROSSING_ROOT ?= $(BUILD_DIR)/crossing
 CROSSING_DIR := $(CROSSING_ROOT)/$(if $(CROSSING_PATCH),$(basename $(notdir $(CROSSING_PATCH))),rtl)
@@ -86,7 +87,8 @@ endif
 sim-crossing: $(CROSSING_RTL) tests/cdc_sync_random.sv tests/crossing_tb.sv
 	mkdir -p $(CROSSING_DIR)
 	$(SIM) sim --timescale 1ns/1ps --top crossing_tb --seed $(CROSSING_SEED) $(CROSSING_RTL) tests/cdc_sync_random.sv \
-		tests/crossing_tb.sv +trials=$(CROSSING_TRIALS) 2>&1 | tee $(CROSSING_DIR)/crossing.log
+		tests/crossing_tb.sv +trials=$(CROSSING_TRIALS) +fab_period_ns=$(CROSSING_FAB_PERIOD_NS) 2>&1 \
+		| tee $(CROSSING_DIR)/crossing.log
 	grep -q '^CROSSING PASS' $(CROSSING_DIR)/crossing.log
 
 # four-state reset simulation of a layout's netlist
