@@ -201,6 +201,7 @@ include eco/eco.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,antenna,slack
 
@@ -240,7 +241,7 @@ clock-tree-check: $(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).odb scripts/check_c
 
 # the whole sign-off run on the routed design, with the project's own checks
 signoff: finish equiv floorplan-check clock-tree-check pins-check xcheck xcheck-netlist sim-crossing scan-shift
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=final -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 
 # sign-off's feed points, from the power grid of the layout
 power-sources: $(PDN_DIR)/$(DESIGN).odb scripts/power_sources.tcl
