@@ -741,6 +741,170 @@ The check measures the slow corner only. The fast corner's advance, on which
 the hold of the read registers rests, is not measured, and the upper limit
 relies on it staying under half of the slow corner's.
 
+Final revision
+--------------
+
+The final revision's changes to the reference model and the testbench are
+kept in ``eco/tests.patch``, which ``make eco-src`` applies after
+``eco/rtl.patch`` to a copy of the frozen sources. The base's model and
+testbench are unchanged.
+
+The model computes the chroma term and the score as the interface
+specification gives them (Final revision, Score) and keeps ``cterm`` and
+``score`` of every candidate in its trace, which the testbench prints with a
+failing pixel. Its own test adds these cases:
+
+- the specification's examples: ``csad`` 300 at CSCALE 5 gives a chroma term
+  of 93 and a weight of 5 where the base gives 7, and ``csad`` 1 at CSCALE 15
+  adds nothing;
+- the largest values, a chroma term of 1,195 and a score of 2,470, whose
+  weight at BASE 15 and SHIFT 8 is 6 (a score held at 2,047 would give 8);
+- the chroma sums of the specification's example table, PHASE 128 and vector
+  (+2, 0) at columns 100 and 101, for the previous and the next run;
+- a run in which luma alone leaves the six still candidates ahead, and the
+  chroma term hands the pixel to candidates 1 and 5 at CSCALE 8 and 15 but
+  not at 1.
+
+A chroma term that rounds instead of truncating fails three of these cases,
+and a chroma sample taken from the fetched pixel's own column instead of its
+pair fails nine.
+
+Testbench
+~~~~~~~~~
+
+In every run the patched testbench requires ID 0x4842_0101, compares the
+latency with the specification's 32 cycles instead of the RTL package's
+constant, and scores with CSCALE 7 unless the run sets another value
+(``candidates`` uses 15 and 2, ``settings`` moves between 7 and 12). The run
+``registers`` reads CSCALE as 0 after reset, and ``fabreset`` reads it as 0
+after the fabric reset.
+
+The new run ``chroma`` uses pictures in which every line is one uniform
+pixel, and the next frame is the previous one moved down by two lines. The
+vector (0, 8) follows that motion exactly, while (0, 0) compares rows two
+lines apart and has the larger sums. Under the reset WEIGHT, the steps
+between rows make the moving candidates win from a different CSCALE on each
+line, separately for Cb (even columns) and Cr (odd columns), and every value
+from 1 to 15 is such a threshold on some line. On lines 7 and 14 at CSCALE
+11 and on line 9 at CSCALE 5 only the truncation of the chroma term keeps the
+still candidates ahead.
+
+.. list-table:: Frames of the run ``chroma``
+   :header-rows: 1
+   :widths: 8 10 40 42
+
+   * - Frame
+     - CSCALE
+     - Set by
+     - Checked, beyond every pixel against the model
+   * - 0
+     - 0
+     - a COMMIT of HEIGHT alone after reset, so CSCALE keeps its reset value
+     - pixels differ from CSCALE 1, 2, 4 and 8, and the last pixel from
+       CSCALE 15
+   * - 1
+     - 15
+     - a COMMIT at line 15 of frame 0, with no gap before frame 1, and a write
+       of 9 without a COMMIT at line 8
+     - pixels differ from CSCALE 0 and 9. Its first lines pass through, since
+       the refill cannot run ahead without blanking
+   * - 2
+     - 5
+     - a COMMIT at line 15 of frame 1, with blanking before frame 2
+     - the first pixel differs from CSCALE 15
+   * - 3
+     - 0
+     - a fabric reset with 5 staged, then a COMMIT of HEIGHT alone
+     - CSCALE reads 0, and pixels differ from CSCALE 5
+   * - 4
+     - 11
+     - a COMMIT in the blanking
+     - lines 7 and 14, which depend on the truncation
+   * - 5
+     - 0
+     - a pixel reset after frame 4, with no COMMIT, so HEIGHT is 1,080 and
+       lines 0 to 11 are processed
+     - pixels differ from CSCALE 1, 2, 4, 8 and 11
+
+"Differ" is judged by the model on two columns in every 16 and on the
+frame's first and last pixels. A run whose frames cannot tell the values
+apart fails with a line that starts with "bench:", so the test cannot pass
+on pictures that no longer show what it claims. In frame 1, at CSCALE 15,
+1,789 sampled pixels differ from what luma alone gives. Frame 0's last
+pixels are still in the match stages when frame 1's start of frame brings
+the new scale, which catches a scale loaded early, and frame 2's first pixel
+catches one loaded late.
+
+The failing cases are patches of the final revision's copy of
+``hr_match.sv``, run after ``make eco-src``.
+``tests/cases/cscale_late_load.patch`` loads the scale as the start-of-frame
+pixel leaves the sum stage instead of as it enters it::
+
+    make sim-run RUN=chroma SIM_DIR=build/sim_final \
+        RTL_FILES="build/bulbul_hr_final/src/rtl/hr_pkg.sv $(ls build/bulbul_hr_final/src/rtl/*.sv | grep -v hr_pkg)" \
+        SIM_BENCH="build/bulbul_hr_final/src/model/hr_model_pkg.sv build/bulbul_hr_final/src/tb/bulbul_hr_tb.sv" \
+        SIM_PATCH=tests/cases/cscale_late_load.patch
+
+It failed with::
+
+    ERROR 242926.4 ns: frame 2 line 0 column 0: got y 0 c 128, expected y 60 c 28 (pass-through y 186 c 134, residency RESIDENT, phase 128)
+    ERROR 498056.1 ns: frame 4 line 0 column 0: got y 60 c 28, expected y 0 c 128 (pass-through y 161 c 192, residency RESIDENT, phase 128)
+
+``tests/cases/cscale_without_own_register.patch`` scores with the frame
+settings' scale directly, which changes as the start of frame enters the
+pipeline, and failed with::
+
+    ERROR 122659.6 ns: frame 0 line 15 column 1022: got y 255 c 104, expected y 227 c 183 (pass-through y 227 c 183, residency RESIDENT, phase 128)
+    ERROR 122666.1 ns: frame 0 line 15 column 1023: got y 255 c 58, expected y 245 c 154 (pass-through y 245 c 154, residency RESIDENT, phase 128)
+
+Four more edits were run by hand on a copy and not kept. A chroma term
+rounded instead of truncated fails at frame 2 line 9, and also in the runs
+``candidates``, ``phases`` and ``workload``. A reset value of 1 fails at
+the read after reset and at frame 0 line 2. A staging CSCALE kept
+over the fabric reset fails at the read and in frame 3, and a snapshot CSCALE
+kept over the pixel reset fails in frame 5. The testbench also fails on the
+base RTL, at the ID and at the first processed line of frame 1.
+
+Results
+~~~~~~~
+
+Sign-off's design, bench and coverage checks were run on the patched
+sources of 1138ee2 through a configuration that names them, since the final
+revision's own configuration is not written yet. All eleven runs pass, with
+``FIGURE latency_cycles 32`` in every run and ``FIGURE pixels_per_cycle
+1.000`` in ``workload``. Sign-off gives 36.4 s of simulation for the eleven
+runs, under the 40 s that it asks for.
+
+.. list-table:: Final revision, sources of 1138ee2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Measured
+     - Sign-off's bar
+   * - lines
+     - 834 of 834 (100%)
+     - 90%
+   * - branches
+     - 292 of 293 (99.7%)
+     - 90%
+   * - mutants caught, all modules
+     - 27 of 30 (90%)
+     - 85% (26 of 30)
+   * - mutants caught, control logic
+     - 17 of 20 (85%)
+     - 70%
+
+The branch not taken is the bypass of the reset synchronizer in shift mode,
+as in the base. The mutant check ran on the same sources and took 29
+minutes on two cores. Four of its draws fall in the chroma term or the scale
+register (a bit of the match unit's scale register, a bit of the chroma sum,
+the staging register's write enable and the load at the start of frame), and
+all four are caught. The six survivors are all in the base's logic, and
+each is one of those in the base's table above (the run-buffer clock gate,
+the vector-row read enable, the scaled vertical offset, the write-buffer line
+tag, the fetches kept on and the candidate unit's frame-start flag).
+
 Known weaknesses
 ----------------
 
@@ -754,6 +918,15 @@ Known weaknesses
 - The refill unit's bench holds the acceptance to a window of two cycles
   after the rule allows a word, not to an exact cycle, and does not measure
   the refill rate, which only the top-level run ``workload`` shows.
+- The base's testbench takes the expected latency from the RTL package's
+  ``LATENCY``, so a change of that constant together with the pipeline would
+  move its check as well. The final revision's testbench compares with the
+  specified 32 cycles.
+- No single frame boundary of the run ``chroma`` shows both of its sides,
+  because without blanking the refill cannot make the new frame's first lines
+  resident. A scale loaded early is seen on the last pixels of frame 0, which
+  frame 1 follows with no gap, and one loaded late on the first pixel of frame
+  2, which follows blanking.
 
 Not covered
 -----------
