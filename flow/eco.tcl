@@ -1,0 +1,173 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# slow and fast views, with func and shift timed together
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $macros {
+    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+read_lef $tech_lef
+read_lef $cell_lef
+foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
+}
+read_db $build/route/$design.odb
+
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FLOW_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+define_scene func_slow -mode func -liberty $slow_libs
+define_scene func_fast -mode func -liberty $fast_libs
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+set_mode func
+set_dont_use $dont_use_cells
+
+set scenes {func_slow func_fast shift_slow shift_fast}
+set block [ord::get_db_block]
+
+# The clock tree's SRAM feeders and the cells added here have no supply
+# connection until global_connect runs.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+proc extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    write_spef $::stage_dir/$name.spef
+    read_spef $::stage_dir/$name.spef
+}
+
+# worst slack and failing endpoints of each scene and side, as a dict
+proc slack_table {label} {
+    set table {}
+    foreach scene $::scenes {
+        foreach side {max min} {
+            set worst [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
+            set failing [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1]
+            set slack [get_property [lindex $worst 0] slack]
+            dict set table $scene $side [list $slack [llength $failing]]
+            puts [format "eco: %s %s %s worst %.3f ns, %d failing endpoints" $label $scene \
+                [dict get {max setup min hold} $side] $slack [llength $failing]]
+        }
+    }
+    return $table
+}
+
+proc worst {table side} {
+    set values {}
+    dict for {scene sides} $table {
+        lappend values [lindex [dict get $sides $side] 0]
+    }
+    tcl::mathfunc::min {*}$values
+}
+
+# timing of the routed design on its extracted wires
+extract routed
+set before [slack_table routed]
+
+if {[worst $before max] >= 0 && [worst $before min] >= 0} {
+    puts "eco: setup and hold met in every scene, the routed design is kept as it is"
+    global_connect
+    save_stage
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+    exit
+}
+
+# what each cell and net was before the repair
+set masters {}
+set locations {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
+}
+proc connections {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+set wiring {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set wiring [$net getName] [connections $net] }
+}
+
+# repair on the extracted wires, setup first
+set_routing_layers -signal $signal_layers -clock $signal_layers
+global_route -start_incremental
+set setup_margin 0.02
+set hold_margin 0.02
+if {[worst $before max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new, resized and moved cells are legalized. The others are locked
+# for the legalizer and released after it, so that it cannot make room by
+# moving routed cells.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} { continue }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $locations $name] eq [$inst getLocation]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        dict set changed $name 1
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed or moved are routed again from the global routes
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set touched [expr {![dict exists $wiring [$net getName]] || [dict get $wiring [$net getName]] ne [connections $net]}]
+    foreach iterm [$net getITerms] {
+        if {[dict exists $changed [[$iterm getInst] getName]]} { set touched 1 }
+    }
+    if {!$touched} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+global_route -end_incremental
+
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $stage_dir/eco_drc.rpt -top_routing_layer Metal5 -verbose 1
+set_thread_count $::env(PNR_THREADS)
+
+# rerouted long nets can break antenna rules again
+for {set round 0} {1} {incr round} {
+    set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+    if {$antennas == 0 || $round == 3} { break }
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_placement
+    detailed_route -output_drc $stage_dir/eco_drc.rpt -top_routing_layer Metal5 -verbose 1
+}
+check_placement -verbose
+global_connect
+
+save_stage
+
+set markers 0
+if {[file exists $stage_dir/eco_drc.rpt]} {
+    set report [open $stage_dir/eco_drc.rpt]
+    set markers [regexp -all {violation type:} [read $report]]
+    close $report
+}
+set added [llength [lmap name [dict keys $changed] { expr {[dict exists $masters $name] ? [continue] : $name} }]]
+puts [format "eco: %d cells added, %d resized or moved, %d nets routed again, %d router violations, %d antenna violations" \
+    $added [expr {[dict size $changed] - $added}] $rerouted $markers $antennas]
+
+extract repaired
+slack_table repaired
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
