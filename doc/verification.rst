@@ -65,6 +65,11 @@ synthesized and the final netlist, run only in the whole sign-off run
      - a COMMIT reported CANCELLED is in use after the resets, a COMMIT is
        neither taken nor cancelled, CANCELLED is set with no COMMIT, BUSY
        stays 1, or the log has no ``CROSSING PASS``
+   * - ``make compare-frozen``
+     - the final revision's SRAMs and power grid against the base's final
+       DEF
+     - an SRAM's master, place or orientation, or a wire or via of the grid,
+       differs, or either DEF cannot be read
 
 Testbench
 ---------
@@ -904,6 +909,34 @@ all four are caught. The six survivors are all in the base's logic, and
 each is one of those in the base's table above (the run-buffer clock gate,
 the vector-row read enable, the scaled vertical offset, the write-buffer line
 tag, the fetches kept on and the candidate unit's frame-start flag).
+
+Frozen floorplan and grid
+-------------------------
+
+The final revision is laid out on the base's floorplan and power grid
+(:doc:`plan`, section Revisions). Sign-off's ``[frozen]`` check in
+``signoff/bulbul_hr_final.toml`` compares its layout with the base's power
+grid stage for the outline, the pins and their order, the ports and every
+shape on TopMetal1 and TopVia1. Metal1 to Metal5 also carry signal wires and
+vias, which that check cannot tell from the grid's.
+
+``scripts/compare_frozen.tcl`` covers the rest. It reads the base's final DEF
+and the final revision's DEF into two databases, and compares every SRAM's
+master, place and orientation, and every wire and via of the supply nets by
+net, layer, shape and box, with the definitions of the vias that the grid
+uses. It prints the base's counts of grid shapes by layer and up to 20
+differences. It fails on any difference, on a file that cannot be read, and
+when the base has no SRAM or no grid. ``make compare-frozen`` runs it on the
+final revision's stage that CI judges (``FROZEN_STAGE``, by default ``eco``),
+and ``FROZEN_EDIT`` names a script that edits a copy of that stage's DEF
+first. The failing cases are ``tests/cases/frozen_sram_shifted.tcl``, which
+moves one line bank by one site and mirrors another, and
+``tests/cases/frozen_strap_narrowed.tcl``, which narrows one Metal5 strap by
+0.2 um. Both fail with one line for each change (run record "Final revision
+on the base's floorplan").
+
+The rows, tracks and placement blockages are read from the base's floorplan
+DEF and are not compared afterwards.
 
 Known weaknesses
 ----------------
