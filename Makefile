@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route finish image route-image clean handoff FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco finish image route-image clean handoff FORCE
 
 include tools/tools.mk
 
@@ -75,13 +75,15 @@ $(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/$(DESIGN).odb FORCE
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(PLACE_DIR) $(pnr_command) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
 
-# clock trees, routing and the final layout
+# clock trees, routing, the timing ECO and the final layout
 CTS_DIR := $(BUILD_DIR)/cts
 ROUTE_DIR := $(BUILD_DIR)/route
+ECO_DIR := $(BUILD_DIR)/eco
 FINAL_DIR := $(BUILD_DIR)/final
 
 cts: $(CTS_DIR)/$(DESIGN).odb
 route: $(ROUTE_DIR)/$(DESIGN).odb
+eco: $(ECO_DIR)/$(DESIGN).odb
 finish: $(FINAL_DIR)/$(DESIGN).gds
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(DESIGN).odb FORCE
@@ -96,8 +98,14 @@ $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/$(DESIGN).odb FORCE
 $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
 	STAGE_DIR=$(ROUTE_DIR) $(pnr_command) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
 
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb FORCE
-	@$(call update_stamp,$(ROUTE_DIR)/$(DESIGN).odb $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) flow/finish.tcl flow/gds.py tools/tools.mk,finish)
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb FORCE
+	@$(call update_stamp,$(ROUTE_DIR)/$(DESIGN).odb $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) flow/eco.tcl tools/tools.mk,eco $(ROUTE_THREADS))
+
+$(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.sha256
+	STAGE_DIR=$(ECO_DIR) $(pnr_command) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/$(DESIGN).odb FORCE
+	@$(call update_stamp,$(ECO_DIR)/$(DESIGN).odb $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) flow/finish.tcl flow/gds.py tools/tools.mk,finish)
 
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha256
 	STAGE_DIR=$(FINAL_DIR) $(pnr_command) flow/finish.tcl 2>&1 | tee $(FINAL_DIR)/finish.log
@@ -125,10 +133,7 @@ HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN).lef \
 handoff: $(HANDOFF_FILES)
 
 # the final revision's views, from its own build folder and patched sources by the same rules
-FINAL_REVISION_VARS ?= BUILD_DIR=build/$(DESIGN)_final RTL_FILES="$(FINAL_RTL_FILES)"
-
-handoff-final:
-	$(MAKE) handoff pins-check $(FINAL_REVISION_VARS)
+handoff-final: final-handoff
 
 # the models are written from constraints without driving cells, which a model would count into every arc
 $(HANDOFF_DIR)/view.sdc: $(FLOW_SDC)
@@ -205,9 +210,16 @@ SIGNOFF_FLAGS ?=
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,antenna,slack
 
-.PHONY: ci ci-function ci-layout ci-early floorplan-check power-sources signoff
+.PHONY: ci ci-base ci-function ci-layout ci-early floorplan-check power-sources signoff
 
-ci: ci-function finish equiv ci-layout floorplan-check clock-tree-listed pins-check ci-early xcheck xcheck-netlist sim-refill sim-crossing scan-shift
+# Both revisions' flows run side by side with their function checks, then
+# the checks of both layouts.
+ci:
+	$(MAKE) --no-print-directory -j 3 finish final-$(FINAL_CI_LAYOUT) ci-function final-ci-function
+	$(MAKE) --no-print-directory -j 2 ci-base final-ci
+
+ci-base: finish equiv ci-layout floorplan-check clock-tree-listed pins-check ci-early xcheck xcheck-netlist sim-refill \
+	sim-crossing scan-shift
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/function
@@ -248,9 +260,18 @@ clock-tree-listed:
 
 # the whole sign-off run on the routed design, with the project's own checks
 signoff: finish equiv floorplan-check clock-tree-listed pins-check xcheck xcheck-netlist sim-crossing scan-shift
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full \
+		|| status=1; \
+	$(MAKE) --no-print-directory final-signoff || status=1; \
+	exit $$status
 
 # sign-off's feed points, from the power grid of the layout
 power-sources: $(PDN_DIR)/$(DESIGN).odb scripts/power_sources.tcl
 	SOURCES_DEF=$(PDN_DIR)/$(DESIGN).def SOURCES_FILE=signoff/$(DESIGN).power.toml \
 		$(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
+
+# the final revision, which CI takes to its clock trees until it routes (signoff/pending)
+FINAL_CI_LAYOUT ?= cts
+FINAL_CI_LAYOUT_CHECKS ?= macros,placement
+include flow/final.mk

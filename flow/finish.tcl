@@ -13,7 +13,7 @@ foreach macro $macros {
 foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
 }
-read_db $build/route/$design.odb
+read_db $build/eco/$design.odb
 
 # Fill cells only: the kit's decap cells break rule M1.b next to some cells.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
