@@ -256,6 +256,69 @@ decided something.
      - 635
      - 0
      - 1.829
+   * - frozen outline, gaps from wire counts (A)
+     - 39ac42d
+     - finish
+     - 0.368 (func slow)
+     - 0.00
+     - 0.067
+     - 950
+     - 0
+     - 1.696
+   * - same, arming fix (B)
+     - d61f5c6
+     - finish
+     - 0.307 (func slow)
+     - 0.00
+     - 0.067
+     - 1,561
+     - 0
+     - not kept
+   * - same, notch pins on the notch edge (C)
+     - 57b606d
+     - finish
+     - 0.408 (func slow)
+     - 0.00
+     - 0.073
+     - 2,257
+     - 0
+     - 1.699
+   * - C, tree on scaled wires of every layer (D)
+     - 57b606d
+     - global route, stopped
+     - -0.839 (func slow)
+     - -71.77
+     - not timed
+     - 1,822
+     - not run
+     - 1.699
+   * - C, tree with -max_skew 0.15 (X1)
+     - 57b606d
+     - finish
+     - -0.003 (func slow)
+     - -0.003
+     - 0.061
+     - 2,800
+     - 0
+     - 1.699
+   * - C, tree on scaled clock wires (X2)
+     - 57b606d
+     - finish
+     - 0.231 (func slow)
+     - 0.00
+     - 0.014
+     - 4,201
+     - 0
+     - 1.699
+   * - final revision on the frozen outline
+     - 6c93272
+     - global route, stopped
+     - -2.561 (func slow)
+     - -1261.29
+     - -0.361
+     - 12,862
+     - not run
+     - 1.854
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:
@@ -272,6 +335,10 @@ and DRC is the router's count after detailed routing. Records:
 - :doc:`channel_pair_merge`
 - :doc:`signoff_logic_placed`
 - :doc:`signoff_first_full`
+- :doc:`frozen_outline_gaps`
+- :doc:`clock_tree_limits`
+- :doc:`wire_capacitance`
+- :doc:`final_revision_flow`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.

@@ -38,57 +38,88 @@ column is shorter. Nothing else in the flow changed.
 Result
 ------
 
-The run went through detailed routing with no violation and met setup and
-hold at both corners. The gaps then carried 561, 447 and 344 wires (51%, 44%
-and 37% of their tracks): the wider west gap drew wires that had used the
-column gap. The overflow rose from 635 to 950 tracks, with the tightest gcell
-at the inner corner of the L (1,296, 1,123 um), and 0.2% of the die above what
-detailed routing can fill::
+The first run (A, on the RTL of 39ac42d) went through detailed routing with
+no violation and met setup and hold at both corners. The gaps then carried
+561, 447 and 344 wires (51%, 44% and 37% of their tracks): the wider west gap
+drew wires that had used the column gap. The overflow rose from 635 to 950
+tracks, with the tightest gcell at the inner corner of the L (1,296,
+1,123 um)::
 
     Total          2830697       1064444           37.60%             3 /  5 / 950
     [INFO GRT-9011] Tightest area (1296.0, 1123.2) (1324.8, 1152.0) um: 109% of what detailed routing can fill; 0.2% of the die is above 100%.
+
+Two later runs kept the arrangement. Run B took the RTL fix for overlapping
+pixel resets (d61f5c6, one register more). Run C also ended the notch pins on
+the notch edge (57b606d). Each changed the placement enough to move the
+congestion: 1,561 tracks in B, tightest at the column gap's north end, and
+2,257 in C, tightest in front of a west channel's mouth, where the old
+outline was tightest too. In C the gaps carried 497, 615 and 400 wires (45%,
+60% and 43%). Both routed with no violation. Run C is the one signed off
+(run record "Base on the frozen outline signed off").
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 39ac42d, old outline
-     - Frozen outline
+     - A
+     - B
+     - C
    * - die
      - 3,175.68 x 2,268.00 um, 7.20 mm2
      - 3,121.92 x 2,230.20 um, 6.96 mm2
+     - same
+     - same
    * - placed utilization (floorplan check)
      - 54.4%
      - 57.7%
+     - not kept
+     - 57.8%
    * - placed WNS clk_pix / clk_fab (ns)
      - -0.087 / +0.521
      - +0.006 / +0.552
+     - not kept
+     - -0.086 / +0.462
    * - global route overflow (tracks)
      - 635
      - 950
+     - 1,561
+     - 2,257
    * - tightest gcell
      - 107%, west column mouth
      - 109%, inner corner
-   * - global route wire length (m)
+     - 109%, column gap
+     - 115%, west column mouth
+   * - routed wire length (m)
      - 7.75
      - 7.81
+     - 8.07
+     - 7.91
    * - detailed route violations
+     - 0
+     - 0
      - 0
      - 0
    * - routed setup, func slow / fast (ns, flow's extraction)
      - +0.410 / +1.383
      - +0.368 / +1.508
+     - +0.307 / +1.503
+     - +0.408 / +1.553
    * - routed hold, func slow / fast (ns)
      - +0.271 / +0.086
      - +0.289 / +0.067
+     - +0.252 / +0.067
+     - +0.281 / +0.073
 
-Both runs used 4 threads and seed 1. The figures of the routed design are the
-flow's own. Sign-off's figures on the same database are in the run record of
-the whole run.
+All runs used 4 threads and seed 1. The figures of the routed design are the
+flow's own.
 
 Not tried
 ---------
 
-Only this arrangement was laid out: it met every target at the first global
+Only this arrangement was laid out: it met every target at its first global
 route, so no second or third was needed. The wire counts come from one
-routed design and move with the gap widths, as the result shows.
+routed design and move with the gap widths and the placement, as the three
+runs show. The overflow grew from run to run with small changes of the
+netlist and the pins, all on edges that detailed routing still closed, and
+its spread over seeds was not measured.
