@@ -193,7 +193,9 @@ the registered ports and the scan chain capacity. These figures are derived in
        0.30 to 3.00 ns at the slow corner (:doc:`plan_timing`, section Clock
        tree limits).
      - ``make clock-tree-check`` on the routed design, and its failing case
-       (:doc:`verification`, section Clock trees)
+       (:doc:`verification`, section Clock trees). Still open: the routed
+       base reads 0.277 ns of skew and 0.281 ns of advance at two SRAMs (run
+       record "Clock tree limits on the routed base")
    * - 17
      - Two pixel resets a few ``clk_fab`` cycles apart, with COMMIT written
        as soon as PIX_IN_RESET falls after the first. The request rises at
@@ -242,3 +244,43 @@ the registered ports and the scan chain capacity. These figures are derived in
      - The notes say what CI and the whole sign-off run do, and name the
        netlists and commits that each result comes from.
      - :doc:`verification`, sections Scan shift and Not covered
+   * - 21
+     - The outline was set by an SRAM arrangement with every gap sized for
+       two whole channels and a refill stream at a flat 60% use. That gave a
+       die of 7.20 mm2, left the base at 54.4% and the final revision at
+       about 59%, and did not follow the wires that the gaps carried.
+     - high
+     - The specification's limits hold the die at 6,965,000 um2. The gaps
+       share the south leg's width in proportion to the wires counted across
+       them on a routed design, and the east gap counts the core margin
+       (:doc:`plan`, section SRAM arrangement). The floorplan check holds
+       each revision to its utilization within 2 points.
+     - sign-off's goal ``die_area_um2`` and ``make floorplan-check`` (run
+       record "Frozen outline: gaps from the wire counts")
+   * - 22
+     - The floorplan step derived the outline from the netlist that it
+       read, so the final revision's larger netlist would have had another
+       outline than the base's.
+     - high
+     - The outline is a setting. The floorplan step fails if the
+       arrangement does not fit it, and prints the height that the netlist
+       would ask for. The final revision reads the base's floorplan.
+     - ``make compare-frozen`` and sign-off's ``frozen`` check of the final
+       revision (:doc:`verification`, section Final revision)
+   * - 23
+     - The route stage's capacitance scale of 1.79 rested on one extraction
+       on the old outline.
+     - low
+     - Measured again on the frozen outline against the flow's and
+       sign-off's extractions: 1.88 (flow), 2.06 (slow), 1.84 (typical) and
+       1.62 (fast). The scale is kept, with the reasons given in the record.
+     - ``scripts/wire_capacitance.py`` (run record "Wire capacitance on the
+       frozen outline")
+   * - 24
+     - The README's picture of the routed design was mostly one colour and
+       hid the SRAM pairs, channels and gaps.
+     - low
+     - The README shows the placed design, with the SRAMs, channels, gaps
+       and soft blockages legible, and the routed picture stays in the run
+       records.
+     - ``make image`` and ``make route-image``
