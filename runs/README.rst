@@ -310,6 +310,15 @@ decided something.
      - 4,201
      - 0
      - 1.699
+   * - whole sign-off run on the frozen outline (C)
+     - 590f082
+     - sign-off, extracted
+     - 0.412 (func slow)
+     - 0.00
+     - 0.107 (fast)
+     - 2,257
+     - 0
+     - 1.699
    * - final revision on the frozen outline
      - 6c93272
      - global route, stopped
@@ -336,6 +345,7 @@ and DRC is the router's count after detailed routing. Records:
 - :doc:`signoff_logic_placed`
 - :doc:`signoff_first_full`
 - :doc:`frozen_outline_gaps`
+- :doc:`signoff_frozen_outline`
 - :doc:`clock_tree_limits`
 - :doc:`wire_capacitance`
 - :doc:`final_revision_flow`
