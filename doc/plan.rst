@@ -458,9 +458,10 @@ Size
 The requirements plan about 105,000 placed cells, with ``N_CAND`` to be set
 between 4 and 8 after trial synthesis. At ``N_CAND`` = 8, the top of that
 range, the block has the counts below. ``N_CAND`` stays at 8, and the
-corrected planned size is the placed count, 77,202 cells at placement and
-88,652 in the routed design with its clock trees and hold buffers (run record
-"First whole sign-off run"). No logic was added or removed to reach a size.
+corrected planned size is the placed count, 89,986 cells in the routed base
+on the frozen outline with its clock trees and hold buffers (run record "Base
+on the frozen outline signed off"). No logic was added or removed to reach a
+size.
 
 .. list-table:: Cell counts on 9059082
    :header-rows: 1
@@ -859,6 +860,13 @@ the global route of 452b17d ends 635 tracks over the adjusted capacity, all on
 edges with free tracks, and detailed routing ends with no violation. On
 extracted wires setup is met by +0.410 ns and hold by +0.086 ns (run record
 "First clean route: tie cells back in the channels").
+
+On the frozen outline the base's global route ends 2,257 tracks over the
+adjusted capacity and detailed routing again ends with no violation. Sign-off
+reads setup at +0.412 ns and hold at +0.107 ns (run record "Base on the frozen
+outline signed off"). The routed clk_pix tree reads 0.277 ns of register skew
+and leads two SRAMs by 0.281 ns, a little outside the limits in
+:doc:`plan_timing` (run record "Clock tree limits on the routed base").
 
 .. toctree::
    :hidden:
