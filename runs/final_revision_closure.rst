@@ -219,10 +219,41 @@ The final revision needs about the base's share of the rows to route, which
 is about 1.58 mm2 of cells after timed placement, some 0.20 mm2 less than the
 patch of 3c9e0a0 gives. The SRAM arrangement is frozen, and the channels and
 mouths are shown above to carry no logic, so the room has to come from the
-final revision's netlist, whose synthesized cells grew 16% against the 8% of
-logic in the requirements. A clock tree that taps the SRAM feeders nearer to
-their branches could remove the hold misses at the vector rows, but not the
-overflow.
+final revision's netlist. Its synthesized cell area is 12.9% above the base's,
+against the 8% of logic in the requirements. Registers are counted by unit,
+and the other cells, which synthesis does not name by unit, as one line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cells
+     - Base (um2)
+     - Final, 3c9e0a0 (um2)
+     - Growth (um2)
+   * - registers of ``u_runbuf``
+     - 518,844
+     - 572,144
+     - 53,300
+   * - registers of ``u_match``
+     - 83,379
+     - 105,966
+     - 22,587
+   * - registers of other units
+     - 316,128
+     - 320,692
+     - 4,564
+   * - other cells
+     - 394,424
+     - 483,288
+     - 88,864
+   * - total
+     - 1,312,775
+     - 1,482,090
+     - 169,315
+
+A clock tree that taps the SRAM feeders nearer to their branches could remove
+the hold misses at the vector rows, but not the overflow.
 
 Not run on the final revision, because each needs its routed layout: detailed
 routing, the ECO stage, fill and the GDS, ``make final-checks
