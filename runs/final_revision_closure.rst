@@ -200,15 +200,15 @@ are after its repair.
 
 Trials 1 and 8 show that the channels and mouths cannot take logic. A cell in
 a channel has its wires leave through the channel's ends, and trial 1 asked
-997 nets to cross the boundary of one west channel where the router counts
-535 tracks. Trial 8 filled 85% of the larger area, as the base fills its rows,
-and its global route converged where that of trial 7 did not, but at 20,322
-tracks over, with the tightest gcell at the west end of a channel and the
-worst setup on a wire of 0.44 pF driven by a gate of the smallest size. Trial 2 left the buffers and sizes to
-the repairs after placement, which put them wherever rows were free, and the
-routes got longer everywhere. Trials 3 to 5 touch only the clocks and gain at
-most 0.1 ns of hold. Trial 6 spent 9 minutes in hold repair on the
-vector rows' address pins without gain and was not completed.
+997 nets to cross the boundary of one west channel where the router counts 535
+tracks. Trial 8 filled 85% of the larger area, as the base fills its rows, and
+its global route converged where that of trial 7 did not, but at 20,322 tracks
+over, with the tightest gcell at the west end of a channel and the worst setup
+on a wire of 0.44 pF driven by a gate of the smallest size. Trial 2 left the
+buffers and sizes to the repairs after placement, which put them wherever rows
+were free, and the routes got longer everywhere. Trials 3 to 5 touch only the
+clocks and gain at most 0.1 ns of hold. Trial 6 spent 9 minutes in hold repair
+on the vector rows' address pins without gain and was not completed.
 
 No change to the flow is kept. The base's layout is therefore unchanged.
 
