@@ -200,119 +200,3 @@
      end
    end
  
---- a/rtl/hr_runbuf.sv
-+++ b/rtl/hr_runbuf.sv
-@@ -79,19 +79,32 @@
-     end
-   end
- 
-+  // chroma of the output column's type for each Cb/Cr pair of a run, from either half
-+  function automatic logic [7:0][7:0] pair_chroma(logic [3:0][63:0] low_words, logic [3:0][63:0] high_words,
-+                                                  logic [7:0][3:0] select);
-+    logic [7:0][7:0] chroma;
-+
-+    for (int pair = 0; pair < 8; pair++) begin
-+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-+        chroma[pair][bit_index] = (select[pair][0] & low_words[pair / 2][32 * (pair % 2) + 8 + bit_index])
-+                                | (select[pair][1] & low_words[pair / 2][32 * (pair % 2) + 24 + bit_index])
-+                                | (select[pair][2] & high_words[pair / 2][32 * (pair % 2) + 8 + bit_index])
-+                                | (select[pair][3] & high_words[pair / 2][32 * (pair % 2) + 24 + bit_index]);
-+      end
-+    end
-+    return chroma;
-+  endfunction
-+
-   // five taps from run pixels column .. column + 4
--  function automatic taps_t run_taps(logic [3:0][63:0] words, logic [11:0][3:0] positions, logic [2:0] column);
-+  function automatic taps_t run_taps(logic [3:0][63:0] words, logic [11:0][3:0] positions, logic [2:0] column,
-+                                     logic [7:0][7:0] chroma);
-     pixel_t [RUN_PIXELS-1:0] samples;
-     taps_t taps;
- 
--    // luma, and the chroma of the output column's type from the pixel's own pair
-+    // luma, and the chroma of the pixel's own pair
-     for (int pixel = 0; pixel < RUN_PIXELS; pixel++) begin
-       samples[pixel].y = words[pixel / 4][16 * (pixel % 4) +: 8];
--      if (column[0]) begin
--        samples[pixel].c = words[pixel / 4][32 * ((pixel % 4) / 2) + 24 +: 8];
--      end else begin
--        samples[pixel].c = words[pixel / 4][32 * ((pixel % 4) / 2) + 8 +: 8];
--      end
-+      samples[pixel].c = chroma[pixel / 2];
-     end
- 
-     for (int tap = 0; tap < TAPS; tap++) begin
-@@ -105,34 +118,57 @@
-   taps_t [N_CAND-1:0] next_taps;
- 
-   // The half and column select every aligned bit, so each candidate and frame
--  // takes its own copy of them from the stage before, placed next to its own
--  // taps, instead of one register that fans out across the match unit.
-+  // takes its own copies of them from the stage before, placed next to its own
-+  // taps, instead of one register that fans out across the match unit. The half
-+  // has one copy for each word's luma and one for the positions. The chroma of
-+  // all five taps is used, so its select (half and column type, one-hot) is
-+  // registered once per Cb/Cr pair, and no chroma select net reaches more than
-+  // eight gates.
-   for (genvar index = 0; index < N_CAND; index++) begin : g_align
--    logic       prev_half;
--    logic       next_half;
--    logic [2:0] prev_column;
--    logic [2:0] next_column;
--    run_t       prev_run;
--    run_t       next_run;
-+    logic [4:0]       prev_half;
-+    logic [4:0]       next_half;
-+    logic [2:0]       prev_column;
-+    logic [2:0]       next_column;
-+    logic [7:0][3:0]  prev_chroma_select;
-+    logic [7:0][3:0]  next_chroma_select;
-+    logic [3:0][63:0] prev_words;
-+    logic [3:0][63:0] next_words;
-+    logic [11:0][3:0] prev_positions;
-+    logic [11:0][3:0] next_positions;
-+    logic [7:0][7:0]  prev_chroma;
-+    logic [7:0][7:0]  next_chroma;
- 
-     always_ff @(posedge clk or negedge rst_n) begin
-       if (!rst_n) begin
--        prev_half <= 1'b0;
--        next_half <= 1'b0;
-+        prev_half <= '0;
-+        next_half <= '0;
-         prev_column <= '0;
-         next_column <= '0;
-+        prev_chroma_select <= {8{4'b0001}};
-+        next_chroma_select <= {8{4'b0001}};
-       end else begin
--        prev_half <= early_half;
--        next_half <= early_half;
-+        prev_half <= {5{early_half}};
-+        next_half <= {5{early_half}};
-         prev_column <= early_column;
-         next_column <= early_column;
-+        prev_chroma_select <= {8{4'b0001 << {early_half, early_column[0]}}};
-+        next_chroma_select <= {8{4'b0001 << {early_half, early_column[0]}}};
-+      end
-+    end
-+
-+    always_comb begin
-+      for (int word = 0; word < 4; word++) begin
-+        prev_words[word] = prev_half[word] ? runs[1][index].prev_words[word] : runs[0][index].prev_words[word];
-+        next_words[word] = next_half[word] ? runs[1][index].next_words[word] : runs[0][index].next_words[word];
-       end
-+      prev_positions = prev_half[4] ? runs[1][index].prev_positions : runs[0][index].prev_positions;
-+      next_positions = next_half[4] ? runs[1][index].next_positions : runs[0][index].next_positions;
-     end
- 
--    assign prev_run = prev_half ? runs[1][index] : runs[0][index];
--    assign next_run = next_half ? runs[1][index] : runs[0][index];
--    assign prev_taps[index] = run_taps(prev_run.prev_words, prev_run.prev_positions, prev_column);
--    assign next_taps[index] = run_taps(next_run.next_words, next_run.next_positions, next_column);
-+    assign prev_chroma = pair_chroma(runs[0][index].prev_words, runs[1][index].prev_words, prev_chroma_select);
-+    assign next_chroma = pair_chroma(runs[0][index].next_words, runs[1][index].next_words, next_chroma_select);
-+    assign prev_taps[index] = run_taps(prev_words, prev_positions, prev_column, prev_chroma);
-+    assign next_taps[index] = run_taps(next_words, next_positions, next_column, next_chroma);
-   end
- 
-   always_ff @(posedge clk or negedge rst_n) begin
