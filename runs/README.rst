@@ -328,6 +328,33 @@ decided something.
      - 12,862
      - not run
      - 1.854
+   * - final revision, trial 0 of its routing record
+     - 590f082 with 00728d6
+     - global route, stopped
+     - -2.550 (func slow)
+     - -1656.69
+     - -0.616
+     - 12,569
+     - not run
+     - 1.735
+   * - final revision, registered chroma selects (trial 7)
+     - 590f082 with 3c9e0a0
+     - global route, no route
+     - not timed
+     - not timed
+     - not timed
+     - no route
+     - not run
+     - 1.777
+   * - same, channels limited to 30%, mouths opened (trial 8)
+     - 590f082 with 3c9e0a0
+     - global route, stopped
+     - -7.342 (func slow)
+     - -10111.9
+     - -0.182
+     - 20,322
+     - not run
+     - about 1.78
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:
@@ -349,6 +376,7 @@ and DRC is the router's count after detailed routing. Records:
 - :doc:`clock_tree_limits`
 - :doc:`wire_capacitance`
 - :doc:`final_revision_flow`
+- :doc:`final_revision_closure`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.
