@@ -1,0 +1,78 @@
+Release 1.0
+===========
+
+The base is tagged ``v1.0-base``. The final revision does not route in the
+base's floorplan (run record "Final revision: routing on the frozen
+outline"), so it has no signed-off layout and the tag ``v1.0`` was not made.
+
+Rebuild of the base from a clean clone
+--------------------------------------
+
+A clean clone of a4767e8, whose RTL, constraints, flow, make files, tools
+folder and sign-off configuration are those of the tag, was built with an
+empty HOME by ``make finish`` at four threads in 10 minutes. The placed DEF,
+the final DEF and the final netlist are byte for byte those of the routed
+design that was signed off (run record "Base on the frozen outline signed
+off")::
+
+    place/bulbul_hr.def rebuilt=ff9f09c44623bf25 signed=ff9f09c44623bf25
+    final/bulbul_hr.def rebuilt=59cc2cd3bd8276b7 signed=59cc2cd3bd8276b7
+    final/bulbul_hr.v   rebuilt=4556f2603d82c70b signed=4556f2603d82c70b
+
+The GDS differs in its header only, which holds the time it was written. The
+flow's own timing of the rebuilt design is that of the signed-off one (setup
++0.408 ns and hold +0.281 ns at the slow corner, +1.553 ns and +0.073 ns at
+the fast one), so the sign-off figures in ``runs/signoff.csv`` hold for it.
+CI's run on 5c61aaf, a clean clone of the same base inputs, gave the same
+three files.
+
+.. list-table:: Rebuilt against signed-off
+   :header-rows: 1
+
+   * - Figure
+     - Signed off (590f082)
+     - Rebuilt (clean clone)
+   * - placed DEF, final DEF, netlist
+     - as above
+     - identical
+   * - flow setup / hold, slow corner (ns)
+     - +0.408 / +0.281
+     - +0.408 / +0.281
+   * - flow setup / hold, fast corner (ns)
+     - +1.553 / +0.073
+     - +1.553 / +0.073
+
+Release run of the base
+-----------------------
+
+``signoff run --release`` on the same routed design, with the release bars,
+gave SIGNOFF PASS in 44 minutes on eight cores, and held the figures to the
+record::
+
+    PASS  slack        42 of 42 items passed, 735 s
+    PASS  rtl          7 of 7 items passed, 2169 s
+    PASS  lvs          11 of 11 items passed, 2185 s
+    PASS  ir           2 of 2 items passed, 2274 s
+    PASS  mutants      2 of 2 items passed, 2573 s
+    PASS  drc          3 of 3 items passed, 2607 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bulbul_hr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its drc check noted what a release of this size leaves out: ``the kit's
+extra rules were not run: this is a release of over 10,000 cells`` and
+``density was not checked``. A first release run was ended by the kernel for
+lack of memory (``Out of memory: Killed process ... (python3)``) while other
+runs shared the machine, and was started again alone.
+
+The release run of the final revision was not made, because it has no routed
+layout.
+
+CI
+--
+
+A clean clone of 5c61aaf passed ``.ci/run`` with an empty HOME in 50
+minutes, against the aim of 30. The machine was shared at the time with a
+release run of sign-off, a layout run of the final revision and a density
+run, and one earlier release run was ended by the kernel for lack of memory,
+so the figure is an upper bound, but CI was not timed alone.
