@@ -378,6 +378,7 @@ and DRC is the router's count after detailed routing. Records:
 - :doc:`final_revision_flow`
 - :doc:`final_revision_closure`
 - :doc:`release_1_0`
+- :doc:`fill_density`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.
