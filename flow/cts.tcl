@@ -90,6 +90,26 @@ foreach net $branches {
 }
 estimate_parasitics -placement
 
+# A feeder's net spans at most 2,100 um, half perimeter of its pins. The base's
+# widest feeder spans 2.0 mm and its SRAM clocks keep the slew limit at
+# sign-off, while one feeder across the final revision's die (3.9 mm) reached
+# a slew of 2.2 ns on the global routes and clocked the vector rows after
+# their address registers.
+set feeder_span 2100.0
+
+proc pin_span {net inst} {
+    set xs [list [lindex [$inst getLocation] 0]]
+    set ys [list [lindex [$inst getLocation] 1]]
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}
+}
+
 set feeders {}
 set feeder_count 0
 foreach net $branch_nets {
@@ -111,8 +131,14 @@ foreach net $branch_nets {
         set at [late_arrival [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]]
         set feeder_net ""
         if {[dict exists $feeders [$upper getName]]} {
-            set feeder_net [dict get $feeders [$upper getName]]
-            if {[llength [$feeder_net getITerms]] > 8} { set feeder_net "" }
+            foreach candidate [dict get $feeders [$upper getName]] {
+                set span [pin_span $candidate $branch_buffer]
+                if {[llength [$candidate getITerms]] > 8 || $span > $feeder_span} { continue }
+                if {$feeder_net eq "" || $span < $narrowest} {
+                    set feeder_net $candidate
+                    set narrowest $span
+                }
+            }
         }
         set room [expr {$feeder_net ne "" || [llength [$upper getITerms]] <= 8}]
         if {$room && $at <= $goal} {
@@ -144,13 +170,19 @@ foreach net $branch_nets {
         $feeder_net setSigType CLOCK
         [$feeder findITerm A] connect $chosen
         [$feeder findITerm X] connect $feeder_net
-        dict set feeders [$chosen getName] $feeder_net
+        dict lappend feeders [$chosen getName] $feeder_net
     }
     set input [$branch_buffer findITerm A]
     $input disconnect
     $input connect $feeder_net
     estimate_parasitics -placement
     puts "cts: [$branch_buffer getName] from $before ns to [late_arrival [get_pins $sram_clock]] ns under [$chosen getName]"
+}
+foreach nets [dict values $feeders] {
+    foreach feeder_net $nets {
+        puts [format "cts: %s drives %d branches over %.0f um" [$feeder_net getName] \
+            [expr {[llength [$feeder_net getITerms]] - 1}] [pin_span $feeder_net [[$feeder_net getFirstOutput] getInst]]]
+    }
 }
 puts "cts: [llength $branches] sram branches, $removed padding buffers taken out, $feeder_count feeder buffers"
 
