@@ -849,8 +849,9 @@ catches one loaded late.
 
 The failing cases are patches of the final revision's copy of
 ``hr_match.sv``, run after ``make eco-src``.
-``tests/cases/cscale_late_load.patch`` loads the scale as the start-of-frame
-pixel leaves the sum stage instead of as it enters it::
+``tests/cases/cscale_late_load.patch`` loads the scale a cycle late, as the
+start-of-frame pixel leaves the first match stage instead of as it enters
+it::
 
     make sim-run RUN=chroma SIM_DIR=build/sim_final \
         RTL_FILES="build/bulbul_hr_final/src/rtl/hr_pkg.sv $(ls build/bulbul_hr_final/src/rtl/*.sv | grep -v hr_pkg)" \
@@ -864,9 +865,9 @@ It failed with::
 
 ``tests/cases/cscale_without_own_register.patch`` scores with the frame
 settings' scale directly, which changes as the start of frame enters the
-pipeline, and failed with::
+match unit while the frame's last pixel is still in the first match stage,
+and failed with::
 
-    ERROR 122659.6 ns: frame 0 line 15 column 1022: got y 255 c 104, expected y 227 c 183 (pass-through y 227 c 183, residency RESIDENT, phase 128)
     ERROR 122666.1 ns: frame 0 line 15 column 1023: got y 255 c 58, expected y 245 c 154 (pass-through y 245 c 154, residency RESIDENT, phase 128)
 
 Four more edits were run by hand on a copy and not kept. A chroma term
