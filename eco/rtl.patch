@@ -185,71 +185,3 @@
      end
    end
  
---- a/rtl/hr_runbuf.sv
-+++ b/rtl/hr_runbuf.sv
-@@ -106,14 +106,26 @@
- 
-   // The half and column select every aligned bit, so each candidate and frame
-   // takes its own copy of them from the stage before, placed next to its own
--  // taps, instead of one register that fans out across the match unit.
-+  // taps, instead of one register that fans out across the match unit. The
-+  // chroma of the taps has a second copy, so that the chroma selects of all
-+  // five taps do not load the registers of the luma.
-   for (genvar index = 0; index < N_CAND; index++) begin : g_align
-     logic       prev_half;
-     logic       next_half;
-     logic [2:0] prev_column;
-     logic [2:0] next_column;
-+    logic       prev_chroma_half;
-+    logic       next_chroma_half;
-+    logic [2:0] prev_chroma_column;
-+    logic [2:0] next_chroma_column;
-     run_t       prev_run;
-     run_t       next_run;
-+    run_t       prev_chroma_run;
-+    run_t       next_chroma_run;
-+    taps_t      prev_luma_taps;
-+    taps_t      next_luma_taps;
-+    taps_t      prev_chroma_taps;
-+    taps_t      next_chroma_taps;
- 
-     always_ff @(posedge clk or negedge rst_n) begin
-       if (!rst_n) begin
-@@ -121,18 +133,35 @@
-         next_half <= 1'b0;
-         prev_column <= '0;
-         next_column <= '0;
-+        prev_chroma_half <= 1'b0;
-+        next_chroma_half <= 1'b0;
-+        prev_chroma_column <= '0;
-+        next_chroma_column <= '0;
-       end else begin
-         prev_half <= early_half;
-         next_half <= early_half;
-         prev_column <= early_column;
-         next_column <= early_column;
-+        prev_chroma_half <= early_half;
-+        next_chroma_half <= early_half;
-+        prev_chroma_column <= early_column;
-+        next_chroma_column <= early_column;
-       end
-     end
- 
-     assign prev_run = prev_half ? runs[1][index] : runs[0][index];
-     assign next_run = next_half ? runs[1][index] : runs[0][index];
--    assign prev_taps[index] = run_taps(prev_run.prev_words, prev_run.prev_positions, prev_column);
--    assign next_taps[index] = run_taps(next_run.next_words, next_run.next_positions, next_column);
-+    assign prev_chroma_run = prev_chroma_half ? runs[1][index] : runs[0][index];
-+    assign next_chroma_run = next_chroma_half ? runs[1][index] : runs[0][index];
-+    assign prev_luma_taps = run_taps(prev_run.prev_words, prev_run.prev_positions, prev_column);
-+    assign next_luma_taps = run_taps(next_run.next_words, next_run.next_positions, next_column);
-+    assign prev_chroma_taps = run_taps(prev_chroma_run.prev_words, prev_chroma_run.prev_positions, prev_chroma_column);
-+    assign next_chroma_taps = run_taps(next_chroma_run.next_words, next_chroma_run.next_positions, next_chroma_column);
-+
-+    for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
-+      assign prev_taps[index][tap] = '{c: prev_chroma_taps[tap].c, y: prev_luma_taps[tap].y};
-+      assign next_taps[index][tap] = '{c: next_chroma_taps[tap].c, y: next_luma_taps[tap].y};
-+    end
-   end
- 
-   always_ff @(posedge clk or negedge rst_n) begin
