@@ -355,6 +355,42 @@ decided something.
      - 20,322
      - not run
      - about 1.78
+   * - final revision, SRAM clock feeders of at most 2.1 mm (trial 9)
+     - c3dfb36 with 00728d6
+     - global route, before repair
+     - -4.022 (func slow)
+     - -3006.11
+     - -0.158
+     - 16,758
+     - not run
+     - 1.854
+   * - final revision, routed past the route stage's stop (trial 13)
+     - d5a1827
+     - route, sign-off's slack check
+     - -2.320 (func slow)
+     - -581.5
+     - -0.227 (fast)
+     - 34,805
+     - 0
+     - 1.831
+   * - base, scan chains within clock gates (trial 15, not kept)
+     - c3dfb36 and new stitching
+     - finish, extracted in the flow
+     - 0.109 (func slow)
+     - 0.00
+     - 0.096 (fast)
+     - 4,059
+     - 0
+     - 1.699
+   * - final revision, scan chains within clock gates (trial 15, not kept)
+     - d5a1827 and new stitching
+     - route, extracted in the flow
+     - -1.719 (func slow)
+     - 836 ends
+     - 0.046 (fast)
+     - 32,741
+     - 0
+     - 1.831
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:

@@ -260,3 +260,245 @@ routing, the ECO stage, fill and the GDS, ``make final-checks
 FINAL_STAGE=final``, ``make compare-frozen FROZEN_STAGE=final`` and sign-off's
 layout checks (macros, placement, grid, routing, antennas, slack). The
 figures of trials 1 to 8 come from global routes only and were not extracted.
+
+Second series: clocks, failing ends and the routed layout
+---------------------------------------------------------
+
+A second series of runs judged each change at the global route, with the
+probe used above (route stage settings, wire scale 1.79, timing before any
+repair) or with the route stage itself, and trials 13 and 15 went on to the
+detailed route. Trials 9 to 12 use the RTL patch of 00728d6, trials 13 and 15
+that of d5a1827 and trial 14 that of 665bcee.
+
+**SRAM clock feeders (trial 9).** The clock tree stage gave one feeder
+buffer eight SRAM branches across the die (3,942 um half perimeter). Commit
+c3dfb36 holds a feeder to 2,100 um, the widest that the base's feeders
+reach, and lets one tree net carry several feeders. The base's tree stage is
+unchanged by it (its DEF is the same byte for byte). The final revision gets
+four feeders of at most 2,257 um, and its fast-corner hold on the global
+routes goes from -0.616 to -0.158 ns before repair. Setup reads -4.022 ns on
+the same routes, 16,758 tracks over.
+
+**Where setup fails.** The failing ends at the global route, before repair,
+counted by the register that they end on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - End registers
+     - Base, 590f082
+     - Final, 00728d6
+     - Final, d5a1827
+   * - run buffers (``u_runbuf.g_half[*].g_run[*]``)
+     - 1,192
+     - 3,105
+     - 3,919
+   * - alignment registers (``aligned_prev``, ``aligned_next``)
+     - 165
+     - 786
+     - 555
+   * - match unit
+     - 41
+     - 172
+     - 127
+   * - all failing ends
+     - 1,642
+     - 4,595
+     - 4,993
+   * - worst slack (ns)
+     - -1.958
+     - -4.022
+     - -3.326
+
+The worst path of the final revision is a select of the alignment stage::
+
+    -4.022  u_runbuf.g_align[0].next_half$_DFF_PP0_/Q -> u_runbuf.aligned_next[79]$_DFF_P_/D
+            225 um apart, 2,020 um of net wire, 17 cells
+
+and most failing ends are run buffer loads, about 1.5 to 2.0 mm from the
+bank registers that feed them (-2.805 ns, 7 cells, 3,152 um of wire). With
+the patch of d5a1827 a run buffer load is the worst path (-3.326 ns, 8 cells,
+1,773 um apart). The
+base has the same two kinds of path, at -1.958 ns. The run buffers of each
+candidate spread over the whole band in both revisions (from about x = 950 to
+x = 2,950 um). With the chroma of five taps in use, each half and column
+select of the final revision reaches about 600 gates where the base's reach
+340, and the rows around the run buffers are fuller.
+
+**Trials 10 to 14.**
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 14 16 16 14
+
+   * - #
+     - Change
+     - Placed cell area (mm2)
+     - Overflow (tracks), tightest gcell
+     - Global route setup / fast hold (ns)
+     - Kept
+   * - 10
+     - global route adjustments of 0.5 on Metal2 and 0.35 on Metal3 (0.65
+       and 0.5 in the flow)
+     - 1.854
+     - 3,758, 119%
+     - -4.211 / -0.177
+     - no
+   * - 11
+     - route stage repair at high effort, pins free to swap
+     - 1.854
+     - 16,758
+     - repair reached -0.655 on the global routes and was taken back for
+       hold (RSZ-9930)
+     - no
+   * - 12
+     - routability-driven global placement
+     - 1.854
+     - as 13
+     - placement the same as without it: the placer runs at a density of
+       0.93 of the free rows and has no room to swell cells
+     - no
+   * - 13
+     - RTL patch of d5a1827: the chroma sum formed in one stage, 352
+       registers fewer
+     - 1.831
+     - 34,805, 131%
+     - -3.326 / -0.114
+     - yes
+   * - 14
+     - RTL patch of 665bcee: a select copy for the chroma of the taps (64
+       registers, 3,413 cells)
+     - 1.864
+     - 40,016, 160%
+     - -15.933 / -0.598
+     - no, reverted in ecf6d7d
+
+Placed cell area is the design area after placement less the SRAMs. Trial 10
+shows that the setup miss does not come from detours around overflow: with a
+quarter of the overflow the worst slack is the same. Trial 14 repeats what
+trial 7 found: a copy of the chroma selects brings its own index logic, and
+its area costs more than its fan-out gains.
+
+**Routing past the check (trial 13).** With the route stage's stop on the
+global routes left out, the layout of d5a1827 was routed::
+
+    repaired: func_slow setup worst -3.612 ns, total -1470.512 ns, 2348 failing endpoints
+    repaired: func_fast hold worst -0.649 ns, total -319.728 ns, 1594 failing endpoints
+    detailed_route: wall 274.83 s
+    route: 0 router violations
+
+On its extracted wires the ECO stage read::
+
+    eco: routed func_slow setup worst -2.015 ns, 1072 failing endpoints
+    eco: routed func_fast hold worst -0.313 ns, 571 failing endpoints
+
+Its repair on the extracted wires reached -0.613 ns of setup (62 ends, the
+worst at ``u_match.chroma_sad[86]``) and met hold, with 953 setup buffers and
+1,866 hold buffers. Those cells could not be routed:
+
+- the incremental global route stopped with GRT-0232 (congestion);
+- accepting its overflow, the incremental detailed route did not converge
+  (138,846 violations after five iterations, stopped);
+- a fresh global route of every signal net left 14% of the die over capacity,
+  up to 459% at (2,837, 590) um, the east end of the pin channel between
+  ``u_linebuf_next.u_bank_4`` and ``u_bank_9``, and the detailed route stood
+  at 229,554 violations after its first iteration (stopped).
+
+The free rows of the final revision's floorplan are in the pin channels, so
+the legalizer puts the repair's buffers there, and their wires cannot leave
+the channel. None of these ECO variants is kept.
+
+Sign-off's routing, slack and electrical checks on the routed layout of
+trial 13, before the ECO stage (``signoff run signoff/bulbul_hr_final.toml
+-D layout=route --only routing,slack,electrical``)::
+
+    FAIL  electrical   13 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 76 pins over; worst u_runbuf.aligned_prev[474]$_DFF_P_/SCE 5.48 ns (at most 2.507)
+    FAIL  slack        34 of 42 items passed
+            fail recovery/func/slow_1p08V_125C: -1.4612 ns, u_pix_reset.stage_2$_DFF_PN0_/Q to u_out.px_data[6]$_DFFE_PP0P_/RESET_B
+            fail setup/func/slow_1p08V_125C: -2.3202 ns, u_runbuf.g_align[0].next_column[0]$_DFF_PP0_/Q to u_runbuf.aligned_next[12]$_DFF_P_/D; 1331 of 40494 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.22687 ns, u_runbuf.g_half[1].g_run[2].run[18]$_DFF_P_/Q to u_runbuf.g_half[0].g_run[3].run[136]$_DFF_P_/SCD; 356 of 40487 endpoints miss
+    PASS  routing      6 of 6 items passed
+    figures: wire_length_um=1.004e+07 period_ns=6.45 setup_slack_ns=-2.3202 hold_slack_ns=-0.22689
+
+The scan enable and the pixel reset reach their last loads late because the
+route stage's repair was taken back with the rest. Every hold miss is a scan
+hop into SCD.
+
+**Scan hops between clock gates (trial 15).** In the routed base of 590f082,
+4,333 of the 7,818 hold buffers end on an SCD pin, and 138 on a D pin. The
+chains were stitched by location only, so a chain hops between the two
+halves of a run buffer bit, which hang on different clock gates and meet
+their skew without a common leaf. Trial 15 chains the flops behind one clock
+gate together, in the same stripe order, and orders the gates' groups by
+their centres. Built in full for both revisions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - Base, 590f082
+     - Base, trial 15
+     - Final, trial 13
+     - Final, trial 15
+   * - hold buffers in the routed layout
+     - 7,818
+     - 1,891
+     - 4,487
+     - 2,135
+   * - design area at the end (um2, SRAMs included)
+     - 3,810,799
+     - 3,765,744
+     - not finished
+     - not finished
+   * - global route overflow (tracks)
+     - 2,257
+     - 4,059
+     - 34,805
+     - 32,741
+   * - setup / fast hold on extracted wires, routed (ns)
+     - +0.408 / +0.073
+     - +0.109 / +0.096
+     - -2.015 / -0.313
+     - -1.719 / +0.046
+   * - router violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+With the chains kept within a gate the final revision meets hold when
+routed, and setup is the only miss. The ECO stage's repair on its extracted
+wires then changed 244 cells and routed 668 nets again without router
+violations, but the setup repair estimate of -0.939 ns became -3.590 ns on
+the extracted wires, at the new chroma stages of d5a1827::
+
+    -3.590  u_match.cscale[2]$_DFFE_PP0P_/Q -> u_match.score_sum[23]$_DFF_P_/D        656 um apart, 34 cells
+    -2.385  u_runbuf.aligned_next[616]$_DFF_P_/Q -> u_match.chroma_sad[85]$_DFF_P_/D  1,726 um apart, 26 cells
+
+One CSCALE register feeds the multipliers of all eight candidates, and the
+multiply and the add share a stage, and the five chroma differences and
+their sum share the stage before. The base's setup margin with the new chains
+is 0.3 ns less than that of the signed-off layout, on a placement that
+differs throughout. The new stitching is not kept in the flow, because the
+base would have to be signed off again with it and the final revision would
+still miss setup by 1.7 ns.
+
+What the second series changes
+------------------------------
+
+The cause stands as given above, with a sharper figure. The routed final
+revision misses setup by about 2 ns on extracted wires, and the last 0.6 ns
+and the hold repair need some 2,800 cells that the full rows cannot take
+outside the pin channels. Closing it needs less cell area in the band, or
+shorter run buffer paths, from the RTL. A change of the run buffer that
+shortens the bank-to-run path would have to keep the fetch schedule (plan,
+section Pipeline: the run buffer is written one edge after its last read),
+so it is not a local change. Kept from the series: the feeder limit
+(c3dfb36) and the patch of d5a1827.
+
+Not run: the ECO stage to a routed result, fill, the GDS, sign-off's
+remaining checks, ``make final-checks`` and ``make compare-frozen`` on a
+routed final revision.
