@@ -126,14 +126,21 @@ foreach net $branch_nets {
     set upper [[$branch_buffer findITerm A] getNet]
     set chosen ""
     set fallback ""
+    set stretched ""
     while {[set driver [$upper getFirstOutput]] ne "NULL"} {
         set driver_inst [$driver getInst]
         set at [late_arrival [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]]
         set feeder_net ""
         if {[dict exists $feeders [$upper getName]]} {
             foreach candidate [dict get $feeders [$upper getName]] {
+                if {[llength [$candidate getITerms]] > 8} { continue }
                 set span [pin_span $candidate $branch_buffer]
-                if {[llength [$candidate getITerms]] > 8 || $span > $feeder_span} { continue }
+                if {$span > $feeder_span} {
+                    if {$stretched eq "" && $at <= $goal + $sram_advance / 2} {
+                        set stretched [list $upper $candidate]
+                    }
+                    continue
+                }
                 if {$feeder_net eq "" || $span < $narrowest} {
                     set feeder_net $candidate
                     set narrowest $span
@@ -154,6 +161,12 @@ foreach net $branch_nets {
     }
     if {$chosen eq "" && $fallback ne ""} {
         lassign $fallback chosen feeder_net
+    }
+
+    # Where no tree net within reach has room for a new feeder, a wider
+    # feeder still gives the branch its advance.
+    if {$chosen eq "" && $stretched ne ""} {
+        lassign $stretched chosen feeder_net
     }
     if {$chosen eq ""} {
         puts "cts: [$branch_buffer getName] stays at $before ns"
