@@ -277,7 +277,13 @@ reach, and lets one tree net carry several feeders. The base's tree stage is
 unchanged by it (its DEF is the same byte for byte). The final revision gets
 four feeders of at most 2,257 um, and its fast-corner hold on the global
 routes goes from -0.616 to -0.158 ns before repair. Setup reads -4.022 ns on
-the same routes, 16,758 tracks over.
+the same routes, 16,758 tracks over. With the patch of d5a1827 the limit left
+two branches with no tree net that had room for a new feeder, so they kept
+an advance of 0.15 to 0.24 ns and the clock tree check in CI failed at the
+tree stage. Commit 8578935 lets such a branch join a wider feeder (one of
+2,879 um there), and every SRAM then passes the check at the tree stage. The
+base is unchanged by either commit. Trials 13 and 15 below ran before
+8578935, with those two branches left at their place in the tree.
 
 **Where setup fails.** The failing ends at the global route, before repair,
 counted by the register that they end on:
