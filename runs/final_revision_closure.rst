@@ -268,7 +268,7 @@ A second series of runs judged each change at the global route, with the
 probe used above (route stage settings, wire scale 1.79, timing before any
 repair) or with the route stage itself, and trials 13 and 15 went on to the
 detailed route. Trials 9 to 12 use the RTL patch of 00728d6, trials 13 and 15
-that of d5a1827 and trial 14 that of 665bcee.
+that of d5a1827, trial 14 that of 665bcee and trial 16 an edit of d5a1827.
 
 **SRAM clock feeders (trial 9).** The clock tree stage gave one feeder
 buffer eight SRAM branches across the die (3,942 um half perimeter). Commit
@@ -492,18 +492,32 @@ differs throughout. The new stitching is not kept in the flow, because the
 base would have to be signed off again with it and the final revision would
 still miss setup by 1.7 ns.
 
+**Chroma stages split again (trial 16).** A layout trial only, on an RTL
+that was not simulated: each candidate got its own CSCALE register, and the
+scaled chroma term was registered apart from its add to the luma sum, with
+the chains kept within gates as in trial 15. Synthesis gave 19,558 registers
+and 3,407,727 um2. Its clock tree stage left three SRAM branches with no
+feeder. On the global routes setup read -4.404 ns at the refill unit's write
+data (2.2 mm apart) and hold -0.794 ns, 34,056 tracks over, and the add of
+the score stage, 225 um long, read -3.285 ns through 13 cells in the crowded
+corner of the south leg's east column. It was stopped there and is not kept.
+
 What the second series changes
 ------------------------------
 
 The cause stands as given above, with a sharper figure. The routed final
 revision misses setup by about 2 ns on extracted wires, and the last 0.6 ns
 and the hold repair need some 2,800 cells that the full rows cannot take
-outside the pin channels. Closing it needs less cell area in the band, or
-shorter run buffer paths, from the RTL. A change of the run buffer that
-shortens the bank-to-run path would have to keep the fetch schedule (plan,
-section Pipeline: the run buffer is written one edge after its last read),
-so it is not a local change. Kept from the series: the feeder limit
-(c3dfb36) and the patch of d5a1827.
+outside the pin channels. Chains kept within clock gates remove most of the
+hold repair in both revisions, and they are the first change to take, with
+a new sign-off run of the base. Setup then still misses by 1.7 ns, at the
+run buffer loads and at the match unit's chroma stages, and each new draw of
+the placement moves the worst paths elsewhere in the full band. Closing it
+needs less cell area in the band, or shorter run buffer paths, from the RTL.
+A change of the run buffer that shortens the bank-to-run path would have to
+keep the fetch schedule (plan, section Pipeline: the run buffer is written
+one edge after its last read), so it is not a local change. Kept from the
+series: the feeder limit (c3dfb36, 8578935) and the patch of d5a1827.
 
 Not run: the ECO stage to a routed result, fill, the GDS, sign-off's
 remaining checks, ``make final-checks`` and ``make compare-frozen`` on a
