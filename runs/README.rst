@@ -391,6 +391,16 @@ decided something.
      - 32,741
      - 0
      - 1.831
+   * - final revision, CSCALE per candidate and scale apart (trial 16, RTL not
+       simulated, not kept)
+     - d5a1827 edited, chains within gates
+     - global route, before repair
+     - -4.404 (func slow)
+     - -2569.97
+     - -0.794
+     - 34,056
+     - not run
+     - 1.843
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:
