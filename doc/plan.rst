@@ -719,7 +719,12 @@ from a net higher in the tree through an added ``sg13g2_buf_16`` placed at
 that net's driver, with at most 8 branches per feeder. The net chosen is the
 first one that switches 0.9 ns before the branch did (0.6 ns of advance and
 0.3 ns for the added buffers), or failing that the earliest one with room
-that gains at least half the advance. The SRAMs are then clocked ahead of
+that gains at least half the advance. A feeder spans at most 2,100 um (half
+perimeter of its pins), and a net may carry several feeders. A branch joins
+a wider feeder only where no net within reach has room for a new one. The
+widest feeder of the base spans 2.0 mm, and one across the final revision's
+die (3.9 mm) clocked the vector rows after their address registers on the
+global routes. The SRAMs are then clocked ahead of
 their read registers, which gives the read path its margin and the SRAM
 inputs part of their hold, at the cost of SRAM input setup, which has over
 2.5 ns to spare.

@@ -20,7 +20,8 @@ and CI goes on after that check fails only while the row stands. For the
 final revision CI runs sign-off's function checks on the patched sources, the
 flow from the base's floorplan to the clock trees, the equivalence proof, the
 project's checks on that stage, the frozen comparison and sign-off's early,
-macro and placement checks, because the final revision does not route yet.
+macro and placement checks, because the final revision does not close timing
+after routing (``signoff/pending``, row ``final_route``).
 The other targets in the table run by hand. Sign-off's remaining checks,
 among them the testbench on the synthesized and the final netlist, run only
 in the whole sign-off run (``make signoff``).
