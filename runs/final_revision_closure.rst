@@ -428,6 +428,14 @@ trial 13, before the ECO stage (``signoff run signoff/bulbul_hr_final.toml
     PASS  routing      6 of 6 items passed
     figures: wire_length_um=1.004e+07 period_ns=6.45 setup_slack_ns=-2.3202 hold_slack_ns=-0.22689
 
+.. image:: images/final_trial13.png
+   :width: 480
+   :alt: routed final revision of trial 13, cells and clock wires; the pin channels nearly empty, the band full
+
+The picture is the routed layout of trial 13 drawn by ``flow/image.tcl``
+(cells, with the clock wires that it leaves on). The pin channels stay
+nearly empty and the band around the notch is full.
+
 The scan enable and the pixel reset reach their last loads late because the
 route stage's repair was taken back with the rest. Every hold miss is a scan
 hop into SCD.
