@@ -16,8 +16,9 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 ROUTE_THREADS ?= 4
 MAGICK ?= magick
+REVISION ?= base
 
-export DESIGN BUILD_DIR MACROS RTL_FILES SYNTH_SDC FLOW_SDC SHIFT_SDC SYNTH_THREADS PNR_THREADS ROUTE_THREADS
+export DESIGN BUILD_DIR MACROS RTL_FILES SYNTH_SDC FLOW_SDC SHIFT_SDC SYNTH_THREADS PNR_THREADS ROUTE_THREADS REVISION FLOW_HOOKS
 
 all: place
 
@@ -39,7 +40,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	STAGE_DIR=$(SYNTH_DIR) $(synth_command) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # layout stages, each reading the database of the one before
-FLOW_SETTINGS := flow/settings.tcl
+FLOW_SETTINGS := flow/settings.tcl tools/pnr_hooks.tcl
 
 FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
 SCAN_DIR := $(BUILD_DIR)/scan

@@ -32,6 +32,8 @@ set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+set_estimates
+set_repair_prices
 estimate_parasitics -placement
 
 # trees, with the kit's fanout limit of 8 at the leaves

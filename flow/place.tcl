@@ -11,6 +11,8 @@ set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+set_estimates
+set_repair_prices
 
 # The SRAMs' read data leaves 0.9 ns after a clock-to-output of up to 5.45 ns,
 # so the registers that take it are held in the pin channel of their pair.

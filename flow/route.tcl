@@ -43,6 +43,8 @@ proc report_slack {label} {
 # The extraction of the routed block reads 1.79 times the wire capacitance
 # that the kit's layer values give on the same routes, and the same
 # resistance, so the repair on the global routes takes the extracted load.
+# Where set_estimates has the router foretell the extraction from the kit's
+# rules, those take the place of these values.
 set extracted_capacitance_ratio 1.79
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
     set_wire_rc -signal -layer $layer
@@ -53,6 +55,8 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 set_wire_rc -signal -layers {Metal2 Metal3}
 set_wire_rc -clock -layers {Metal4 Metal5}
 set_dont_use $dont_use_cells
+set_estimates
+set_repair_prices
 
 # global route
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -65,22 +69,24 @@ estimate_parasitics -global_routing
 report_slack global_route
 
 # repair on the global routes, whose changes are routed again at the end
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+if {$route_repair} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -skip_pin_swap
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 report_slack repaired
 report_checks -path_delay max -scenes func_slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
     > $stage_dir/global_route_paths.rpt
 
-# Detailed routing takes most of the run, and setup reads about 0.6 ns worse
-# on global routes than once extracted, so only a miss of over 10% of the
-# period stops the flow here.
+# Detailed routing takes most of the run, and setup reads worse on global
+# routes than once extracted, so only a miss beyond route_stop_slack
+# (flow/settings.tcl) stops the flow here.
 set worst [get_property [lindex [find_timing_paths -path_delay max -scenes func_slow -sort_by_slack] 0] slack]
-if {$worst < -0.645} {
+if {$worst < $route_stop_slack} {
     error "route: setup misses by [format %.3f [expr {-$worst}]] ns on the global routes, see global_route_paths.rpt"
 }
 

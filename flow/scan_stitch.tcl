@@ -92,8 +92,42 @@ proc safe_end {insts} {
     return $insts
 }
 
-set fabric [sorted_by_stripe [dict get $domains clk_fab]]
-set pixel [sorted_by_stripe [dict get $domains clk_pix]]
+# Flops behind one clock gate are chained together. A hop between two
+# gates' branches meets their skew without a common leaf, and in the first
+# layouts over half the hold buffers padded such hops into SCD (4,333 of the
+# base's 7,818). The gates' groups follow each other in the stripe order of
+# their centres.
+proc sorted_by_gate {insts} {
+    set groups {}
+    foreach inst $insts {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {name members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach inst $members {
+            lassign [$inst getLocation] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        set x [expr {$x / [llength $members]}]
+        set y [expr {$y / [llength $members]}]
+        set stripe [expr {int($y / ($::scan_stripe * $::dbu))}]
+        lappend keyed [list $stripe [expr {$stripe % 2 ? -$x : $x}] $name]
+    }
+    set keyed [lsort -real -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    set ordered {}
+    foreach item $keyed {
+        lappend ordered {*}[sorted_by_stripe [dict get $groups [lindex $item 2]]]
+    }
+    return $ordered
+}
+
+# the order of flow/settings.tcl: by stripe, or by clock gate
+set fabric [sorted_by_$scan_order [dict get $domains clk_fab]]
+set pixel [sorted_by_$scan_order [dict get $domains clk_pix]]
 foreach root [dict keys $domains] {
     if {$root ni {clk_pix clk_fab}} { error "scan stitch: flops on clock root '$root'" }
 }

@@ -14,6 +14,9 @@ foreach macro $macros {
     lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
+# the revision that the stages build: base, or final with the RTL patch of eco/
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+
 proc read_views {} {
     read_lef $::tech_lef
     read_lef $::cell_lef
@@ -97,3 +100,45 @@ set synchronizer_first_stage {*stage_1*}
 set place_density 0.62
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set derate 0.05
+
+# extraction rules of the kit, which the flow's own extraction reads
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# Steps that the router can make with commands of its own. These defaults
+# keep to OpenROAD's commands: wire estimates from the layer values set by
+# set_wire_rc and set_layer_rc, and repair at the router's default prices.
+# The file that FLOW_HOOKS names may replace them. It is given for the
+# final revision only, so that the base, signed off without it, rebuilds as
+# it was.
+set estimates_from_rules 0
+proc set_estimates {} {
+}
+proc set_repair_prices {} {
+}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
+
+# Scan chains are stitched by location in stripes. In the final revision,
+# whose rows are fuller, the flops behind one clock gate are chained
+# together, which halved the hold buffers of its routed layout (run record
+# "Final revision: routing on the frozen outline", trial 15).
+set scan_order [expr {$revision eq "final" ? "gate" : "stripe"}]
+
+# The route stage repairs on the global routes in the base. In the final
+# revision, with estimates from the extraction rules, that repair put some
+# 1,200 buffers and 2,700 new sizes into full rows, whose incremental global
+# routes then went round them: setup read -16.0 ns after it and -12.8 ns
+# once routed and extracted, where the same layout routed without it read
+# -0.09 ns (run record "Final revision: estimates from the extraction
+# rules"). There the ECO stage's repair on extracted wires is the only one
+# after the clock trees.
+set route_repair [expr {$revision ne "final"}]
+
+# The route stage stops before detailed routing when setup on the global
+# routes misses by more than this. With the layer values and the scale of
+# 1.79, setup reads about 0.6 ns worse there than once extracted. With
+# estimates from the extraction rules and no repair on the global routes it
+# read 0.26 ns worse, and the ECO stage's repair on extracted wires has
+# gained 0.3 to 0.8 ns, so the final revision stops at a fifth of the period.
+set route_stop_slack [expr {$estimates_from_rules ? -1.29 : -0.645}]
