@@ -30,86 +30,96 @@
  
    // pixel control, one bit per stage
    logic [3:0] valid_stage;
-@@ -98,10 +99,51 @@
+@@ -98,34 +99,87 @@
      end
    end
  
 -  // five-term sum
--  logic [N_CAND-1:0][2:0]          negative_count;
--  logic [N_CAND-1:0][SAD_BITS-1:0] sad_sum;
--  logic [N_CAND-1:0][SAD_BITS-1:0] sad;
-+  // chroma sum
-+  // unlike the luma, the chroma differences are summed in the stage that forms them, so that only
-+  // the 11-bit sum of each candidate is registered.
-+  logic [N_CAND-1:0][4:0][8:0]     chroma_difference;
-+  logic [N_CAND-1:0][2:0]          chroma_negative_count;
-+  logic [N_CAND-1:0][SAD_BITS-1:0] chroma_sad_next;
-+  logic [N_CAND-1:0][SAD_BITS-1:0] chroma_sad;
++  // chroma differences
++  // formed and stored as the luma differences are, for the chroma sample of each tap.
++  logic [N_CAND-1:0][4:0][8:0] chroma_difference_next;
++  logic [N_CAND-1:0][4:0][7:0] chroma_difference;
++  logic [N_CAND-1:0][4:0]      chroma_negative;
 +
 +  always_comb begin
 +    for (int k = 0; k < N_CAND; k++) begin
-+      chroma_negative_count[k] = '0;
-+      chroma_sad_next[k] = '0;
 +      for (int i = 0; i < 5; i++) begin
-+        chroma_difference[k][i] = {1'b0, prev[k][i].c} - {1'b0, next[k][i].c};
-+        chroma_negative_count[k] = chroma_negative_count[k] + 3'(chroma_difference[k][i][8]);
-+        chroma_sad_next[k] = chroma_sad_next[k]
-+                           + SAD_BITS'(chroma_difference[k][i][7:0] ^ {8{chroma_difference[k][i][8]}});
++        chroma_difference_next[k][i] = {1'b0, prev[k][i].c} - {1'b0, next[k][i].c};
 +      end
-+      chroma_sad_next[k] = chroma_sad_next[k] + SAD_BITS'(chroma_negative_count[k]);
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    chroma_sad <= chroma_sad_next;
++    for (int k = 0; k < N_CAND; k++) begin
++      for (int i = 0; i < 5; i++) begin
++        chroma_difference[k][i] <= chroma_difference_next[k][i][7:0] ^ {8{chroma_difference_next[k][i][8]}};
++        chroma_negative[k][i] <= chroma_difference_next[k][i][8];
++      end
++    end
++  end
++
++  // five-term sums
+   logic [N_CAND-1:0][2:0]          negative_count;
+   logic [N_CAND-1:0][SAD_BITS-1:0] sad_sum;
+   logic [N_CAND-1:0][SAD_BITS-1:0] sad;
++  logic [N_CAND-1:0][2:0]          chroma_negative_count;
++  logic [N_CAND-1:0][SAD_BITS-1:0] chroma_sad_sum;
++  logic [N_CAND-1:0][SAD_BITS-1:0] chroma_sad;
+ 
+   always_comb begin
+     for (int k = 0; k < N_CAND; k++) begin
+       negative_count[k] = '0;
+       sad_sum[k] = '0;
++      chroma_negative_count[k] = '0;
++      chroma_sad_sum[k] = '0;
+       for (int i = 0; i < 5; i++) begin
+         negative_count[k] = negative_count[k] + 3'(luma_negative[k][i]);
+         sad_sum[k] = sad_sum[k] + SAD_BITS'(luma_difference[k][i]);
++        chroma_negative_count[k] = chroma_negative_count[k] + 3'(chroma_negative[k][i]);
++        chroma_sad_sum[k] = chroma_sad_sum[k] + SAD_BITS'(chroma_difference[k][i]);
+       end
+       sad_sum[k] = sad_sum[k] + SAD_BITS'(negative_count[k]);
++      chroma_sad_sum[k] = chroma_sad_sum[k] + SAD_BITS'(chroma_negative_count[k]);
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+     sad <= sad_sum;
++    chroma_sad <= chroma_sad_sum;
 +  end
 +
 +  // chroma scale
-+  // CSCALE loads as the sof pixel enters the match unit, two cycles ahead of the weight settings,
-+  // because the next stage scales the chroma sum.
++  // CSCALE loads as the sof pixel enters the sum stage, a cycle ahead of the other settings,
++  // because the score stage after it scales the chroma sum.
 +  logic [3:0] cscale;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      cscale <= CONFIG_RESET.cscale;
-+    end else if (valid & sof) begin
++    end else if (sof_stage[0]) begin
 +      cscale <= frame_config.cscale;
 +    end
-+  end
-+
-+  // five-term sum and chroma term
-+  logic [N_CAND-1:0][2:0]            negative_count;
-+  logic [N_CAND-1:0][SAD_BITS-1:0]   sad_sum;
-+  logic [N_CAND-1:0][14:0]           chroma_product;
-+  logic [N_CAND-1:0][SCORE_BITS-1:0] score_sum_next;
-+  logic [N_CAND-1:0][SCORE_BITS-1:0] score_sum;
- 
-   always_comb begin
-     for (int k = 0; k < N_CAND; k++) begin
-@@ -112,20 +154,21 @@
-         sad_sum[k] = sad_sum[k] + SAD_BITS'(luma_difference[k][i]);
-       end
-       sad_sum[k] = sad_sum[k] + SAD_BITS'(negative_count[k]);
-+      chroma_product[k] = 15'(cscale) * 15'(chroma_sad[k]);
-+      score_sum_next[k] = SCORE_BITS'(sad_sum[k]) + SCORE_BITS'(chroma_product[k] >> 4);
-     end
-   end
- 
-   always_ff @(posedge clk) begin
--    sad <= sad_sum;
-+    score_sum <= score_sum_next;
    end
  
    // score
 -  // the score equals the sum in the base, and this stage leaves room for the chroma term
 -  // of the final revision.
 -  logic [N_CAND-1:0][SAD_BITS-1:0] score;
-+  // the chroma term is already in the sum, so this stage only delays it as in the base.
++  // the score stage, which only delays the sum in the base, adds the scaled chroma sum.
++  logic [N_CAND-1:0][14:0]           chroma_product;
++  logic [N_CAND-1:0][SCORE_BITS-1:0] score_next;
 +  logic [N_CAND-1:0][SCORE_BITS-1:0] score;
++
++  always_comb begin
++    for (int k = 0; k < N_CAND; k++) begin
++      chroma_product[k] = 15'(cscale) * 15'(chroma_sad[k]);
++      score_next[k] = SCORE_BITS'(sad[k]) + SCORE_BITS'(chroma_product[k] >> 4);
++    end
++  end
  
    always_ff @(posedge clk) begin
 -    score <= sad;
-+    score <= score_sum;
++    score <= score_next;
    end
  
    // frame settings
