@@ -209,15 +209,17 @@ SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,antenna,slack
+# Sign-off's routing check takes about 18 minutes on each routed revision,
+# so CI leaves it to the whole sign-off run (make signoff) and takes the
+# router's own count of violations, which the route and ECO stages report.
+CI_LAYOUT_CHECKS ?= macros,placement,grid,antenna,slack
 
 .PHONY: ci ci-base ci-function ci-layout ci-early floorplan-check power-sources signoff
 
-# Both revisions' flows run side by side with their function checks, then
-# the checks of both layouts.
+# Both revisions' flows run side by side with their function checks, and
+# each revision's layout checks start as soon as its layout is done.
 ci:
-	$(MAKE) --no-print-directory -j 3 finish final-$(FINAL_CI_LAYOUT) ci-function final-ci-function
-	$(MAKE) --no-print-directory -j 2 ci-base final-ci
+	$(MAKE) --no-print-directory -j 4 ci-base final-ci ci-function final-ci-function
 
 ci-base: finish equiv ci-layout floorplan-check clock-tree-listed pins-check ci-early xcheck xcheck-netlist sim-refill \
 	sim-crossing scan-shift
@@ -252,12 +254,17 @@ clock-tree-check: $(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).odb scripts/check_c
 		CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_SDC=$(FLOW_SDC) \
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_clock_tree.tcl 2>&1 | tee $(CLOCK_TREE_RUN)/check.log
 
-# The routed trees of the base miss the plan's limits by a little (signoff/pending, row clock_tree_limits).
+# The routed trees of both revisions miss the plan's limits by a little (signoff/pending, row clock_tree_limits).
 # CI and the whole run go on after a miss only while that row is listed.
 .PHONY: clock-tree-listed
 
+# In the final revision's inner make the floorplan is the base's frozen one,
+# which flow/final.mk keeps from being built again with -o; make hands no -o
+# down to a make that it starts, so this one is given it again.
+keep_floorplan = $(if $(filter final,$(REVISION)),-o $(FLOORPLAN_DIR)/$(DESIGN).odb)
+
 clock-tree-listed:
-	$(MAKE) --no-print-directory clock-tree-check || grep '^clock_tree_limits ' signoff/pending
+	$(MAKE) --no-print-directory $(keep_floorplan) clock-tree-check || grep '^clock_tree_limits ' signoff/pending
 
 # the whole sign-off run on the routed design, with the project's own checks
 signoff: finish equiv floorplan-check clock-tree-listed pins-check xcheck xcheck-netlist sim-crossing scan-shift
@@ -272,7 +279,6 @@ power-sources: $(PDN_DIR)/$(DESIGN).odb scripts/power_sources.tcl
 	SOURCES_DEF=$(PDN_DIR)/$(DESIGN).def SOURCES_FILE=signoff/$(DESIGN).power.toml \
 		$(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
 
-# the final revision, which CI takes to its clock trees until it routes (signoff/pending)
-FINAL_CI_LAYOUT ?= cts
-FINAL_CI_LAYOUT_CHECKS ?= macros,placement
+# the final revision, which CI takes through its ECO stage
+FINAL_CI_LAYOUT ?= eco
 include flow/final.mk

@@ -48,7 +48,7 @@ stage_target = final-$(if $(filter final,$(1)),finish,$(1))
 # stamps, so each target that starts one waits for the stage that it reads.
 final-checks: $(call stage_target,$(FINAL_STAGE)) compare-frozen
 	$(final_make) EQUIV_STAGE=$(FINAL_STAGE) SCAN_SHIFT_STAGE=$(FINAL_STAGE) CLOCK_TREE_STAGE=$(FINAL_STAGE) \
-		XCHECK_STAGE=$(FINAL_STAGE) equiv floorplan-check clock-tree-check pins-check xcheck xcheck-netlist scan-shift
+		XCHECK_STAGE=$(FINAL_STAGE) equiv floorplan-check clock-tree-listed pins-check xcheck xcheck-netlist scan-shift
 
 # SRAMs and power grid against the base's, on the final revision's layout or on an edited copy of it
 FROZEN_STAGE ?= $(FINAL_STAGE)
@@ -76,7 +76,10 @@ final-ci-layout: $(call stage_target,$(FINAL_CI_LAYOUT)) $(PDN_DIR)/$(DESIGN).od
 final-ci-early: final-place
 	$(final_signoff) --early $(FINAL_BUILD_DIR)/place/$(DESIGN).def --out $(FINAL_SIGNOFF_OUT)/early
 
-final-ci: $(call stage_target,$(FINAL_CI_LAYOUT))
+# The frozen comparison in final-checks reads the base's final layout, so
+# final-ci waits for it here rather than have its inner makes build it
+# beside the outer make's own build of the base.
+final-ci: $(call stage_target,$(FINAL_CI_LAYOUT)) $(FINAL_DIR)/$(DESIGN).odb
 	$(MAKE) --no-print-directory final-checks
 	$(MAKE) --no-print-directory final-ci-layout
 	$(MAKE) --no-print-directory final-ci-early
