@@ -70,27 +70,26 @@ extract routed
 set before [slack_table routed]
 
 # Where the router has a repair of its own on extracted wires (set by
-# FLOW_HOOKS), it runs whether or not the routed design meets timing, since
-# it also repairs slew and capacitance, which this extraction reads at the
-# kit's nominal rules and sign-off's slow corner 12% heavier (run record
-# "Wire capacitance on the frozen outline"). It routes and extracts again
-# after each round and takes back the rounds that lose. Sign-off read the
-# final revision's setup 0.03 ns worse than this extraction on the same
-# layout, and its hold 0.01 ns better (run record "Final revision:
-# estimates from the extraction rules"), so the margins are 0.1 and 0.02 ns.
+# FLOW_HOOKS), it runs whether or not the routed design meets timing. It
+# routes and extracts again after each round and takes back the rounds that
+# lose. Sign-off read the final revision's setup 0.03 ns worse than this
+# extraction on the same layout, and its hold 0.01 ns better (run record
+# "Final revision: estimates from the extraction rules"), so its margins are
+# 0.1 and 0.02 ns. Sign-off's slow corner reads the wire capacitance 12%
+# above the kit's nominal rules that this extraction takes (run record "Wire
+# capacitance on the frozen outline"), and after that repair it still found
+# three pins up to 2.4% over their slew or capacitance limit, so the repair
+# below then keeps 15% of each limit in hand.
+set limit_margin 0
 if {[llength [info procs repair_routed]]} {
     set_routing_layers -signal $signal_layers -clock $signal_layers
     repair_routed 0.1 0.02
-    check_placement -verbose
-    global_connect
-    save_stage
-    extract repaired
-    slack_table repaired
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
-    exit
+    extract repaired_on_routes
+    set before [slack_table repaired_on_routes]
+    set limit_margin 15
 }
 
-if {[worst $before max] >= 0 && [worst $before min] >= 0} {
+if {$limit_margin == 0 && [worst $before max] >= 0 && [worst $before min] >= 0} {
     puts "eco: setup and hold met in every scene, the routed design is kept as it is"
     global_connect
     save_stage
@@ -118,6 +117,9 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -start_incremental
 set setup_margin 0.02
 set hold_margin 0.02
+if {$limit_margin > 0} {
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+}
 if {[worst $before max] < 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
