@@ -401,6 +401,55 @@ decided something.
      - 34,056
      - not run
      - 1.843
+   * - final revision, estimates from the extraction rules (trial 17, not
+       kept)
+     - d5a1827, chains within gates
+     - route, extracted in the flow
+     - -0.758 (func slow)
+     - 54 ends
+     - 0.028 (fast)
+     - 35,172
+     - 0
+     - 1.901, after the repair on extracted wires
+   * - final revision, as 17 with repair at ten times the price of area
+       (trial 19, not kept)
+     - d5a1827, chains within gates
+     - route, extracted in the flow
+     - -0.509 (func slow)
+     - 45 ends
+     - 0.050 (fast)
+     - 28,492
+     - 0
+     - 1.886, after the repair on extracted wires
+   * - final revision, chroma sum in two parts, route stage's repair (trial
+       21, not kept)
+     - first split of the chroma sum
+     - route, extracted in the flow
+     - -12.823 (func slow)
+     - 445 ends
+     - -0.016 (fast)
+     - 21,725
+     - 0
+     - not measured
+   * - final revision, as 21 without the route stage's repair (trial 23, not
+       kept)
+     - first split of the chroma sum
+     - route, extracted in the flow
+     - -0.090 (func slow)
+     - 5 ends
+     - -0.087 (fast)
+     - 21,725
+     - 0
+     - 1.897, after the repair on extracted wires
+   * - final revision, signed off (trial 24)
+     - 6bad106
+     - ECO, extracted in the flow
+     - +0.154 (func slow)
+     - 0.00
+     - 0.029 (fast)
+     - 19,797
+     - 0
+     - 1.903
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:
@@ -423,6 +472,7 @@ and DRC is the router's count after detailed routing. Records:
 - :doc:`wire_capacitance`
 - :doc:`final_revision_flow`
 - :doc:`final_revision_closure`
+- :doc:`final_revision_estimates`
 - :doc:`release_1_0`
 - :doc:`fill_density`
 

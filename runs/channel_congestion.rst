@@ -6,7 +6,7 @@ adjustments of 0.65, 0.5, 0.15 and 0.15, ``global_route -allow_congestion``)
 showed that the floorplan with 65 um channels could not be routed::
 
     Total          2804391       1614336           57.56%            16 / 27 / 138360
-    [INFO GRT-9011] Tightest area (273.6, 331.2) (302.4, 360.0) um: 875% of what detailed routing can fill; 19.7% of the die is above 100%.
+    global route: tightest area (273.6, 331.2) to (302.4, 360.0) um at 875% of what detailed routing can fill; 19.7% of the die above 100%
 
 Binned by 200 um, the horizontal overflow sat inside the west column's
 channels and grew towards their east ends, where every wire of the pair

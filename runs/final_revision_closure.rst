@@ -356,7 +356,7 @@ select of the final revision reaches about 600 gates where the base's reach
      - 1.854
      - 16,758
      - repair reached -0.655 on the global routes and was taken back for
-       hold (RSZ-9930)
+       hold
      - no
    * - 12
      - routability-driven global placement
@@ -403,7 +403,7 @@ Its repair on the extracted wires reached -0.613 ns of setup (62 ends, the
 worst at ``u_match.chroma_sad[86]``) and met hold, with 953 setup buffers and
 1,866 hold buffers. Those cells could not be routed:
 
-- the incremental global route stopped with GRT-0232 (congestion);
+- the incremental global route stopped on congestion;
 - accepting its overflow, the incremental detailed route did not converge
   (138,846 violations after five iterations, stopped);
 - a fresh global route of every signal net left 14% of the die over capacity,
@@ -530,3 +530,9 @@ series: the feeder limit (c3dfb36, 8578935) and the patch of d5a1827.
 Not run: the ECO stage to a routed result, fill, the GDS, sign-off's
 remaining checks, ``make final-checks`` and ``make compare-frozen`` on a
 routed final revision.
+
+The record "Final revision: estimates from the extraction rules" takes this
+up: with the router's estimates from the kit's extraction rules, no repair on
+the global routes, repair on extracted wires in the ECO stage and the chroma
+differences stored as the luma's, the final revision closes in the base's
+floorplan.

@@ -96,9 +96,9 @@ final revision, with the patched RTL and tests, passed synthesis,
 placement and the clock trees, and stopped at the route stage's check on the
 global routes::
 
-    [INFO GRT-9010] 11178 gcell edges exceed the adjusted capacity by 15492 tracks; all have free tracks.
+    global route: 11,178 gcell edges over the adjusted capacity by 15,492 tracks, all with free tracks
     repaired: func_slow setup worst -2.518 ns, total -1060.556 ns, 2674 failing endpoints
-    [INFO RSZ-9481] The rows are packed where 253 fixes of hold want their cells: those that make way cost setup, ...
+    hold repair: the rows are packed where 253 fixes of hold want their cells, and those that make way cost setup
     Error: route.tcl, 85 route: setup misses by 2.518 ns on the global routes, see global_route_paths.rpt
 
 The worst path runs from ``u_match.ip_stage[50]`` to ``u_median.middle[44]``.

@@ -46,7 +46,7 @@ tracks, with the tightest gcell at the inner corner of the L (1,296,
 1,123 um)::
 
     Total          2830697       1064444           37.60%             3 /  5 / 950
-    [INFO GRT-9011] Tightest area (1296.0, 1123.2) (1324.8, 1152.0) um: 109% of what detailed routing can fill; 0.2% of the die is above 100%.
+    global route: tightest area (1296.0, 1123.2) to (1324.8, 1152.0) um at 109% of what detailed routing can fill; 0.2% of the die above 100%
 
 Two later runs kept the arrangement. Run B took the RTL fix for overlapping
 pixel resets (d61f5c6, one register more). Run C also ended the notch pins on

@@ -6,7 +6,7 @@ wide, 75.6 um pitch) beside the Metal1 rails and the TopMetal1 straps. The
 grid generator could not connect the rails in the regions between the SRAM
 columns and stopped::
 
-    [WARNING PDN-0178] Remaining channel (30.2400, 60.2600) - (900.9600, 75.8200) on Metal1 for nets: VSS
+    power grid: a channel on Metal1 from (30.24, 60.26) to (900.96, 75.82) left without VSS
     [ERROR PDN-0179] Unable to repair all channels.
 
 It listed 85 such channels, all on VSS, spread over the logic band, the gaps

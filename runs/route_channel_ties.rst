@@ -5,7 +5,7 @@ On the netlist of 3da32f9 (seed 1) the trees met at both corners, and the
 global route on them stopped with 69,360 tracks of overflow::
 
     Total          2986181       1515281           50.74%            16 / 15 / 69360
-    [INFO GRT-9011] Tightest area (705.6, 1425.6) (734.4, 1454.4) um: 251% of what detailed routing can fill; 7.9% of the die is above 100%.
+    global route: tightest area (705.6, 1425.6) to (734.4, 1454.4) um at 251% of what detailed routing can fill; 7.9% of the die above 100%
 
 A map of the congestion report, binned by gcell, showed the horizontal
 overflow in the last 250 um of every west channel and at both ends of every
@@ -103,7 +103,7 @@ After the last change the global route ends 635 tracks over the adjusted
 capacity of 563 gcell edges, and every one of them still has free tracks::
 
     Total          2969217       1062442           35.78%             2 /  6 / 635
-    [INFO GRT-9010] 563 gcell edges exceed the adjusted capacity by 635 tracks; all have free tracks.
+    global route: 563 gcell edges over the adjusted capacity by 635 tracks, all with free tracks
 
 The router accepts that, and detailed routing took 31 s on four threads and
 ended with no violations. Its antenna step added 269 jumpers and 7 diodes,
