@@ -176,10 +176,11 @@ pins-check: $(FLOORPLAN_DIR)/$(DESIGN).odb scripts/pin_table.py
 FIGURES_REPORT ?= $(SIGNOFF_OUT)/full/report.json
 FIGURES_COMMIT ?= $(shell git rev-parse --short HEAD)
 FIGURES_RUN ?= hand-off views of $(BUILD_DIR)
+FIGURES_FILE ?= doc/integration_figures.inc
 
 integration-figures: $(HANDOFF_FILES) scripts/integration_figures.py
 	$(PYTHON_EXE) scripts/integration_figures.py $(BUILD_DIR) $(FIGURES_REPORT) $(FIGURES_COMMIT) "$(FIGURES_RUN)" \
-		doc/integration_figures.inc
+		$(FIGURES_FILE)
 
 # layout picture from the placed DEF
 image: runs/images/place.png

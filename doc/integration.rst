@@ -332,13 +332,21 @@ the chip the two differ only in the items below.
    * - outline, abstract, pins and pin order, SRAM placement, power grid
      - as in this page
      - identical to the base
-   * - pixel latency, port budgets, clocks, resets, scan chains and modes
+   * - pixel latency, port budgets, clocks, resets, scan ports and modes
      - as in this page
      - identical to the base
+   * - scan chains
+     - 16, chained by location, longest 1,236 flops
+     - 16 on the same ports, the flops behind one clock gate chained
+       together, longest 1,307 flops
 
 With CSCALE at 0 the final revision gives the base's output pixels. The
-figures on this page are the base's. The final revision's insertion delay
-and power come with its own hand-off run.
+figures above are the base's. The final revision's, written by ``make
+final-integration-figures`` from its own hand-off views and whole sign-off
+run, follow. Its outline, pins, straps and SRAMs are the base's, and its
+clock insertion delays, timing models and power are its own.
+
+.. include:: integration_figures_final.inc
 
 Hand-off views
 --------------

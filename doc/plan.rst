@@ -816,6 +816,23 @@ so its outline, pins, SRAM placement and orientation, and power grid are
 identical to the base's. It has its own sign-off configuration
 (``bulbul_hr_final``) with the same limits and a ``[frozen]`` table.
 
+The final revision's layout stages differ from the base's in four settings
+(``flow/settings.tcl``), chosen from its routed layouts (run record "Final
+revision: estimates from the extraction rules"). Its wire estimates foretell
+the extraction from the kit's rules instead of the layer values, its repairs
+price area at ten times the router's default and give long late nets free
+tracks beside them, its scan chains keep the flops behind one clock gate
+together, and its route stage does not repair on the global routes: the ECO
+stage repairs the routed layout on extracted wires instead. The base keeps
+the settings with which it was signed off, and rebuilds byte for byte.
+
+In the final revision the match unit's three stages carry the chroma term
+beside the luma: the first stores the five chroma differences as it stores
+the luma differences, the second forms the chroma sum beside the luma sum,
+and the score stage, which only delays the sum in the base, scales the
+chroma sum by CSCALE and adds it. CSCALE loads as the first pixel of a frame
+enters the second stage.
+
 Timing
 ------
 

@@ -919,6 +919,17 @@ each is one of those in the base's table above (the run-buffer clock gate,
 the vector-row read enable, the scaled vertical offset, the write-buffer line
 tag, the fetches kept on and the candidate unit's frame-start flag).
 
+The patch of 6bad106 moved the chroma term within the match stages (plan,
+section Revisions) without changing what the ports see. On its sources
+sign-off's design and bench checks pass with all eleven runs and 32 cycles
+of latency in each, coverage is 840 of 840 lines and 292 of 293 branches,
+and the mutant check caught 27 of 30 (90%) and 17 of 20 of the control
+logic (85%) in 24 minutes on four cores. Four of its draws fall in the
+chroma logic or the scale register (a bit of the match unit's CSCALE, a bit
+of the chroma sum, the staging register's write enable and the load of
+CSCALE at the start of frame), and all four are caught. The six survivors
+are the same six as above.
+
 Frozen floorplan and grid
 -------------------------
 

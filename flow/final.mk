@@ -16,7 +16,7 @@ FINAL_STAGES := final-scan final-pdn final-place final-cts final-route final-eco
 final_make = $(MAKE) --no-print-directory REVISION=final BUILD_DIR=$(FINAL_BUILD_DIR) \
 	RTL_FILES="$(FINAL_RTL_FILES)" -o $(FINAL_FLOORPLAN)
 
-.PHONY: final-synth final-floorplan $(FINAL_STAGES) final-handoff final-checks compare-frozen \
+.PHONY: final-synth final-floorplan $(FINAL_STAGES) final-handoff final-integration-figures final-checks compare-frozen \
 	final-ci final-ci-function final-ci-layout final-ci-early final-signoff
 
 final-synth: $(FINAL_RTL_FILES)
@@ -37,6 +37,10 @@ $(FINAL_STAGES): final-%: $(FINAL_FLOORPLAN)
 
 final-handoff: $(FINAL_FLOORPLAN)
 	$(final_make) handoff pins-check
+
+# the final revision's figures for the integration notes, from its hand-off views and whole sign-off run
+final-integration-figures: $(FINAL_FLOORPLAN)
+	$(final_make) FIGURES_FILE=doc/integration_figures_final.inc integration-figures
 
 # the project's own checks of the final revision on one stage, the routed one after the ECO in CI
 FINAL_CI_LAYOUT ?= eco
