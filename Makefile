@@ -247,25 +247,24 @@ CLOCK_TREE_SPEF := $(if $(CLOCK_TREE_EDIT),,$(if $(filter final,$(CLOCK_TREE_STA
 
 .PHONY: clock-tree-check
 
-clock-tree-check: $(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).odb scripts/check_clock_tree.tcl $(CLOCK_TREE_EDIT)
-	mkdir -p $(CLOCK_TREE_RUN)
+clock_tree_run = mkdir -p $(CLOCK_TREE_RUN) && \
 	$(if $(CLOCK_TREE_EDIT),SOURCE_DEF=$(CLOCK_TREE_SOURCE) EDITED_DEF=$(CLOCK_TREE_RUN)/$(DESIGN).def \
-		$(OPENROAD) -no_init -no_splash -exit $(CLOCK_TREE_EDIT) 2>&1 | tee $(CLOCK_TREE_RUN)/edit.log)
+		$(OPENROAD) -no_init -no_splash -exit $(CLOCK_TREE_EDIT) 2>&1 | tee $(CLOCK_TREE_RUN)/edit.log &&) \
 	CLOCK_TREE_DEF=$(if $(CLOCK_TREE_EDIT),$(CLOCK_TREE_RUN)/$(DESIGN).def,$(CLOCK_TREE_SOURCE)) \
 		CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_SDC=$(FLOW_SDC) \
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_clock_tree.tcl 2>&1 | tee $(CLOCK_TREE_RUN)/check.log
 
+clock-tree-check: $(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).odb scripts/check_clock_tree.tcl $(CLOCK_TREE_EDIT)
+	$(clock_tree_run)
+
 # The routed trees of both revisions miss the plan's limits by a little (signoff/pending, row clock_tree_limits).
-# CI and the whole run go on after a miss only while that row is listed.
+# CI and the whole run go on after a miss only while that row is listed. The check runs in this make and
+# not in one that it starts, which would build the same stages' stamps beside it in a parallel make (and,
+# in the final revision's inner make, without the -o that keeps its frozen floorplan).
 .PHONY: clock-tree-listed
 
-# In the final revision's inner make the floorplan is the base's frozen one,
-# which flow/final.mk keeps from being built again with -o; make hands no -o
-# down to a make that it starts, so this one is given it again.
-keep_floorplan = $(if $(filter final,$(REVISION)),-o $(FLOORPLAN_DIR)/$(DESIGN).odb)
-
-clock-tree-listed:
-	$(MAKE) --no-print-directory $(keep_floorplan) clock-tree-check || grep '^clock_tree_limits ' signoff/pending
+clock-tree-listed: $(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).odb scripts/check_clock_tree.tcl
+	{ $(clock_tree_run); } || grep '^clock_tree_limits ' signoff/pending
 
 # the whole sign-off run on the routed design, with the project's own checks
 signoff: finish equiv floorplan-check clock-tree-listed pins-check xcheck xcheck-netlist sim-crossing scan-shift
