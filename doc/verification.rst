@@ -10,18 +10,20 @@ The commands and their options are kept in the tools folder.
 On every landing CI (``make ci``) runs, for the base, sign-off's lock,
 design, bench, coverage and mutant checks on the RTL, the flow to the GDS,
 the equivalence proof of the final stage's netlist against the RTL, sign-off's
-macro, placement, grid, routing, antenna and slack checks on the routed design
-and its early checks on the placed one, the floorplan check, the clock tree
-check, the pin order check, the four-state reset simulation of the RTL and of
-the final stage's netlist, the refill unit's testbench, the crossing
-testbench and the scan shift simulation of the final stage's netlist. The
-clock tree check's miss on the routed base is listed in ``signoff/pending``,
-and CI goes on after that check fails only while the row stands. For the
-final revision CI runs sign-off's function checks on the patched sources, the
-flow from the base's floorplan to the clock trees, the equivalence proof, the
-project's checks on that stage, the frozen comparison and sign-off's early,
-macro and placement checks, because the final revision does not close timing
-after routing (``signoff/pending``, row ``final_route``).
+macro, placement, grid, antenna and slack checks on the routed design and its
+early checks on the placed one, the floorplan check, the clock tree check,
+the pin order check, the four-state reset simulation of the RTL and of the
+final stage's netlist, the refill unit's testbench, the crossing testbench
+and the scan shift simulation of the final stage's netlist. The clock tree
+check's miss on the routed trees of both revisions is listed in
+``signoff/pending``, and CI goes on after that check fails only while the row
+stands. For the final revision CI runs sign-off's function checks on the
+patched sources, the flow from the base's floorplan through the ECO stage,
+the equivalence proof, the project's checks on that stage, the frozen
+comparison and sign-off's early, macro, placement, grid, antenna, slack and
+frozen checks. Sign-off's routing check, about 18 minutes a revision, runs
+only in the whole sign-off run; CI takes the router's own count of
+violations.
 The other targets in the table run by hand. Sign-off's remaining checks,
 among them the testbench on the synthesized and the final netlist, run only
 in the whole sign-off run (``make signoff``).
