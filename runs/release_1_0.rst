@@ -1,9 +1,10 @@
 Release 1.0
 ===========
 
-The base is tagged ``v1.0-base``. The final revision does not route in the
-base's floorplan (run record "Final revision: routing on the frozen
-outline"), so it has no signed-off layout and the tag ``v1.0`` was not made.
+The base is tagged ``v1.0-base`` on commit af18806 and the final revision
+``v1.0`` on commit 4579be6. The final revision was first routed in the base's
+floorplan and signed off later (run record "Final revision: estimates from
+the extraction rules"); the sections on it come after the base's.
 
 Rebuild of the base from a clean clone
 --------------------------------------
@@ -65,8 +66,8 @@ extra rules were not run: this is a release of over 10,000 cells`` and
 lack of memory (``Out of memory: Killed process ... (python3)``) while other
 runs shared the machine, and was started again alone.
 
-The release run of the final revision was not made, because it has no routed
-layout.
+The release run of the final revision was not made at that time, because it
+had no routed layout then. It follows below.
 
 CI
 --
@@ -76,3 +77,29 @@ minutes, against the aim of 30. The machine was shared at the time with a
 release run of sign-off, a layout run of the final revision and a density
 run, and one earlier release run was ended by the kernel for lack of memory,
 so the figure is an upper bound, but CI was not timed alone.
+
+Release run of the final revision
+---------------------------------
+
+``signoff run --release`` on the final layout of commit 4579be6 (the layout of trial 24) was started at four jobs beside CI; its result had not been read when this was written.
+
+CI with the final revision through its ECO stage
+------------------------------------------------
+
+A clean clone of 4579be6 passed ``.ci/run`` with an empty HOME in 1,969 s (33
+minutes), against the aim of 30. The final revision's release run (above)
+ran beside it at four jobs, and memory stood at 44 of 47 GB for a few
+minutes while both ran mutant proofs and the RTL check, so the time is an
+upper bound. The base's and the final revision's mutant checks took 1,258 s
+and 1,345 s beside the two flows. The clone rebuilt the layouts that were
+signed off::
+
+    bulbul_hr_final/eco/bulbul_hr.def  rebuilt=7162c59408742551 signed=7162c59408742551
+    bulbul_hr/place/bulbul_hr.def      rebuilt=ff9f09c44623bf25 signed=ff9f09c44623bf25
+    bulbul_hr/final/bulbul_hr.def      rebuilt=59cc2cd3bd8276b7 signed=59cc2cd3bd8276b7
+    bulbul_hr/final/bulbul_hr.v        rebuilt=4556f2603d82c70b signed=4556f2603d82c70b
+
+The clock tree checks failed as listed in ``signoff/pending`` (the base's
+routed tree, skew 0.277 ns and two SRAMs' advance 0.281 ns; the final
+revision's ECO-stage tree, skew 0.251 ns), and CI went on past them under
+that row.
