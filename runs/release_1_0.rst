@@ -81,7 +81,15 @@ so the figure is an upper bound, but CI was not timed alone.
 Release run of the final revision
 ---------------------------------
 
-``signoff run --release`` on the final layout of commit 4579be6 (the layout of trial 24) was started at four jobs beside CI; its result had not been read when this was written.
+``signoff run --release`` on the final layout of commit 4579be6 (the layout
+of trial 24) was started at four jobs beside CI. When this was written, 81
+minutes in, it had passed 28 checks and failed none (lock, design, size,
+structure, equiv, antenna, placement, grid, frozen, crossings, bench,
+macros, coverage, electrical, parasitics, corners, slack, drc, rtl, lvs,
+exceptions, constrained, clocks, sdc, power, routing, gatesim and ir;
+rebuilt not applicable), and its mutant, goals and record checks had not
+ended, so it has no verdict here and the final revision's release is not
+signed off by it.
 
 CI with the final revision through its ECO stage
 ------------------------------------------------
