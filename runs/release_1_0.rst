@@ -82,14 +82,22 @@ Release run of the final revision
 ---------------------------------
 
 ``signoff run --release`` on the final layout of commit 4579be6 (the layout
-of trial 24) was started at four jobs beside CI. When this was written, 81
-minutes in, it had passed 28 checks and failed none (lock, design, size,
-structure, equiv, antenna, placement, grid, frozen, crossings, bench,
-macros, coverage, electrical, parasitics, corners, slack, drc, rtl, lvs,
-exceptions, constrained, clocks, sdc, power, routing, gatesim and ir;
-rebuilt not applicable), and its mutant, goals and record checks had not
-ended, so it has no verdict here and the final revision's release is not
-signed off by it.
+of trial 24), at four jobs and for its first 33 minutes beside CI, gave
+SIGNOFF PASS in 88 minutes with its figures held to the record::
+
+    PASS  frozen       6 of 6 items passed, 795 s
+    PASS  electrical   19 of 19 items passed, 3334 s
+    PASS  slack        42 of 42 items passed, 3343 s
+    PASS  drc          3 of 3 items passed, 3359 s
+    PASS  lvs          11 of 11 items passed, 3777 s
+    PASS  ir           2 of 2 items passed, 4870 s
+    PASS  mutants      2 of 2 items passed, 5270 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bulbul_hr_final: 31 passed; not applicable: rebuilt, levels, faults
+
+Its drc check notes, as for the base, that the kit's extra rules were not
+run in a release of over 10,000 cells and that density was not checked.
 
 CI with the final revision through its ECO stage
 ------------------------------------------------
