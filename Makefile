@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route eco finish image route-image clean handoff FORCE
+.PHONY: all synth floorplan scan pdn place cts route clock_eco eco finish image route-image clean handoff FORCE
 
 include tools/tools.mk
 
@@ -79,11 +79,13 @@ $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
 # clock trees, routing, the timing ECO and the final layout
 CTS_DIR := $(BUILD_DIR)/cts
 ROUTE_DIR := $(BUILD_DIR)/route
+CLOCK_ECO_DIR := $(BUILD_DIR)/clock_eco
 ECO_DIR := $(BUILD_DIR)/eco
 FINAL_DIR := $(BUILD_DIR)/final
 
 cts: $(CTS_DIR)/$(DESIGN).odb
 route: $(ROUTE_DIR)/$(DESIGN).odb
+clock_eco: $(CLOCK_ECO_DIR)/$(DESIGN).odb
 eco: $(ECO_DIR)/$(DESIGN).odb
 finish: $(FINAL_DIR)/$(DESIGN).gds
 
@@ -99,8 +101,14 @@ $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/$(DESIGN).odb FORCE
 $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
 	STAGE_DIR=$(ROUTE_DIR) $(pnr_command) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
 
-$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb FORCE
-	@$(call update_stamp,$(ROUTE_DIR)/$(DESIGN).odb $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) flow/eco.tcl tools/tools.mk,eco $(ROUTE_THREADS))
+$(CLOCK_ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb FORCE
+	@$(call update_stamp,$(ROUTE_DIR)/$(DESIGN).odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/clock_eco.tcl tools/tools.mk,clock_eco $(ROUTE_THREADS))
+
+$(CLOCK_ECO_DIR)/$(DESIGN).odb: $(CLOCK_ECO_DIR)/inputs.sha256
+	STAGE_DIR=$(CLOCK_ECO_DIR) $(pnr_command) flow/clock_eco.tcl 2>&1 | tee $(CLOCK_ECO_DIR)/clock_eco.log
+
+$(ECO_DIR)/inputs.sha256: $(CLOCK_ECO_DIR)/$(DESIGN).odb FORCE
+	@$(call update_stamp,$(CLOCK_ECO_DIR)/$(DESIGN).odb $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) flow/eco.tcl tools/tools.mk,eco $(ROUTE_THREADS))
 
 $(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.sha256
 	STAGE_DIR=$(ECO_DIR) $(pnr_command) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log

@@ -13,7 +13,7 @@ foreach macro $macros {
 foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
 }
-read_db $build/route/$design.odb
+read_db $build/clock_eco/$design.odb
 
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FLOW_SDC)

@@ -9,7 +9,7 @@ FINAL_DESIGN := $(DESIGN)_final
 FINAL_BUILD_DIR := $(BUILD_DIR)_final
 FINAL_FLOORPLAN_DIR := $(FINAL_BUILD_DIR)/floorplan
 FINAL_FLOORPLAN := $(FINAL_FLOORPLAN_DIR)/$(DESIGN).odb
-FINAL_STAGES := final-scan final-pdn final-place final-cts final-route final-eco final-finish
+FINAL_STAGES := final-scan final-pdn final-place final-cts final-route final-clock_eco final-eco final-finish
 
 # The floorplan stage of the final revision is made here and not again by
 # the inner make, which takes it as older than anything that it needs.

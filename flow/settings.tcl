@@ -142,3 +142,23 @@ set route_repair [expr {$revision ne "final"}]
 # read 0.26 ns worse, and the ECO stage's repair on extracted wires has
 # gained 0.3 to 0.8 ns, so the final revision stops at a fifth of the period.
 set route_stop_slack [expr {$estimates_from_rules ? -1.29 : -0.645}]
+
+# Clock ECO on the routed design (flow/clock_eco.tcl). The timing plan holds
+# each clock's register skew to 0.25 ns and each SRAM's advance on its read
+# registers to at least 0.30 ns. The stage aims 0.03 ns inside both, because
+# the ECO stage's resizing and rerouting still move the leaf wires a little.
+# On the routed base one sg13g2_buf_4 after a leaf's driver delayed its seven
+# or eight registers by about 0.12 ns at the slow corner, so a leaf is
+# delayed only where its latest register has 0.15 ns before the clock's
+# latest; the others are reported and left to the check. One round is
+# routed: a second incremental global route on the rerouted final revision
+# overflowed across the whole die. In the final revision's fuller rows the
+# rerouted leaf nets went round congestion, and 41 delayed leaves arrived
+# 0.05 to 0.5 ns late, which spread its registers over 0.57 ns against 0.35
+# before (run record "Clock ECO on the routed design"). The stage measures
+# the final revision's trees and leaves them as they are.
+set clock_eco_skew 0.22
+set clock_eco_advance 0.33
+set clock_eco_cell sg13g2_buf_4
+set clock_eco_least_room 0.15
+set clock_eco_rounds [expr {$revision eq "final" ? 0 : 1}]

@@ -1,0 +1,199 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# Clock ECO on the routed design: the timing plan's clock tree limits on
+# extracted wires.
+#
+# The tree stage balances its trees on estimated wires, and the extraction of
+# the routed design reads their leaf wires heavier than the trunks, so a few
+# leaves arrive early: the routed base spread its registers over 0.277 ns and
+# two SRAMs led their read registers by 0.281 ns, and the final revision spread
+# its registers over 0.350 ns (run record "Clock tree limits on the routed
+# base"). This stage measures each leaf net on the extracted routes and puts
+# one buffer after the driver of each leaf that arrives too early, which
+# delays that leaf's registers alone. Only leaves are delayed, and only where
+# the leaf's latest register has more room before the clock's latest
+# register than a buffer's delay. It routes the changed nets in one round and
+# extracts again. Timing repair follows in the ECO stage, on the new
+# arrivals.
+
+read_views
+read_db $build/route/$design.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+proc extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $::stage_dir/$name.spef
+    read_spef $::stage_dir/$name.spef
+}
+
+# rising edge at a clock pin, early and late averaged, as the timing plan reads it
+proc edge_time {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+# leaf net -> {clock {register time ...}} for the registers of every clock;
+# clock gates and SRAMs are not registers of the tree
+proc leaves_of_clocks {} {
+    set leaves {}
+    foreach clock [all_clocks] {
+        if {[$clock is_virtual]} { continue }
+        foreach pin [all_registers -rise_clock [get_name $clock] -edge_triggered -clock_pins] {
+            set cell [$pin instance]
+            set inst [sta::sta_to_db_inst $cell]
+            if {[[$inst getMaster] isBlock]} { continue }
+            set drives_clock 0
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                if {[sta::is_clock $output]} { set drives_clock 1 }
+            }
+            if {$drives_clock} { continue }
+            set net [[$::block findITerm [get_full_name $pin]] getNet]
+            dict set leaves [$net getName] clock [get_name $clock]
+            dict set leaves [$net getName] registers [$inst getName] [edge_time $pin]
+        }
+    }
+    return $leaves
+}
+
+# register -> least arrival that its SRAM asks for: the SRAM's clock plus the
+# advance aimed at. As in the timing plan, the read registers are those that
+# the data outputs reach through cells of one input and one output alone.
+proc sram_needs {} {
+    set needs {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set name [$inst getName]
+        set least [expr {[edge_time [get_pins $name/A_CLK]] + $::clock_eco_advance}]
+        set front [lmap iterm [$inst getITerms] {
+            expr {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+        }]
+        set visited {}
+        while {[llength $front]} {
+            set next {}
+            foreach net $front {
+                if {[dict exists $visited $net]} { continue }
+                dict set visited $net 1
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} { continue }
+                    set cell [$load getInst]
+                    set register [$cell getName]
+                    if {[llength [get_pins -quiet $register/CLK]]} {
+                        if {![dict exists $needs $register] || [dict get $needs $register] < $least} {
+                            dict set needs $register $least
+                        }
+                        continue
+                    }
+                    set inputs 0
+                    set outputs {}
+                    foreach iterm [$cell getITerms] {
+                        if {[$iterm isInputSignal]} { incr inputs }
+                        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs [$iterm getNet] }
+                    }
+                    if {$inputs == 1 && [llength $outputs] == 1} { lappend next {*}$outputs }
+                }
+            }
+            set front $next
+        }
+    }
+    return $needs
+}
+
+proc summary {label leaves} {
+    set spans {}
+    dict for {net leaf} $leaves {
+        set clock [dict get $leaf clock]
+        foreach time [dict values [dict get $leaf registers]] {
+            dict lappend spans $clock $time
+        }
+    }
+    dict for {clock times} $spans {
+        set times [lsort -real $times]
+        puts [format "clock_eco: %s %s %d registers at %.3f to %.3f ns, skew %.3f ns" $label $clock \
+            [llength $times] [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+    }
+    return $spans
+}
+
+# a report left by an earlier run of the stage is not counted
+file delete -force $stage_dir/clock_eco_drc.rpt
+extract routed
+set delayed 0
+for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
+    set leaves [leaves_of_clocks]
+    set spans [summary "round $round" $leaves]
+    set needs [sram_needs]
+
+    # leaves that arrive before their clock's window or before their SRAM's advance
+    set early {}
+    dict for {net leaf} $leaves {
+        set clock [dict get $leaf clock]
+        set latest [tcl::mathfunc::max {*}[dict get $spans $clock]]
+        set need [expr {$latest - $clock_eco_skew}]
+        dict for {register time} [dict get $leaf registers] {
+            if {[dict exists $needs $register]} {
+                set need [expr {max($need, [dict get $needs $register])}]
+            }
+        }
+        set times [dict values [dict get $leaf registers]]
+        set first [tcl::mathfunc::min {*}$times]
+        set room [expr {$latest - [tcl::mathfunc::max {*}$times]}]
+        if {$first >= $need} { continue }
+        if {$room < $clock_eco_least_room} {
+            puts [format "clock_eco: %s is %.3f ns early but only %.3f ns from the latest register, left as it is" \
+                $net [expr {$need - $first}] $room]
+            continue
+        }
+        lappend early $net
+        puts [format "clock_eco: %s, %d registers at %.3f ns, %.3f ns early" $net [llength $times] $first [expr {$need - $first}]]
+    }
+    if {![llength $early]} { break }
+
+    # one buffer after each early leaf's driver; the leaf net keeps its loads and its name
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend placed $inst
+        }
+    }
+    global_route -start_incremental
+    foreach net $early {
+        insert_buffer -buffer_cell $clock_eco_cell -net [get_nets $net] \
+            -buffer_name clock_delay_${round}_ -net_name clock_delay_${round}_
+        incr delayed
+        set wire [[$block findNet $net] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_placement
+    foreach inst $placed {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $stage_dir/clock_eco_drc.rpt -top_routing_layer Metal5 -verbose 0
+    set_thread_count $::env(PNR_THREADS)
+    global_connect
+    extract round_$round
+}
+
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+set markers 0
+if {[file exists $stage_dir/clock_eco_drc.rpt]} {
+    set report [open $stage_dir/clock_eco_drc.rpt]
+    set markers [regexp -all {violation type:} [read $report]]
+    close $report
+}
+summary result [leaves_of_clocks]
+puts "clock_eco: $delayed leaves delayed, $markers router violations, $antennas antenna violations"
+if {$markers || $antennas} {
+    error "clock_eco: the rerouted clock nets leave $markers router and $antennas antenna violations"
+}
+save_stage
