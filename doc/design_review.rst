@@ -193,9 +193,13 @@ the registered ports and the scan chain capacity. These figures are derived in
        0.30 to 3.00 ns at the slow corner (:doc:`plan_timing`, section Clock
        tree limits).
      - ``make clock-tree-check`` on the routed design, and its failing case
-       (:doc:`verification`, section Clock trees). Still open: the routed
-       base reads 0.277 ns of skew and 0.281 ns of advance at two SRAMs (run
-       record "Clock tree limits on the routed base")
+       (:doc:`verification`, section Clock trees). A clock ECO stage on the
+       routed design delays the leaves that arrive early on extracted wires:
+       the base then reads 0.217 ns of skew and at least 0.325 ns of advance,
+       and passes (run record "Clock ECO on the routed design"). Still open
+       for the final revision, whose routed tree reads 0.348 ns of skew and
+       which that stage leaves as it is (``signoff/pending``, row
+       ``clock_tree_limits``)
    * - 17
      - Two pixel resets a few ``clk_fab`` cycles apart, with COMMIT written
        as soon as PIX_IN_RESET falls after the first. The request rises at

@@ -890,6 +890,17 @@ outline signed off"). The routed clk_pix tree reads 0.277 ns of register skew
 and leads two SRAMs by 0.281 ns, a little outside the limits in
 :doc:`plan_timing` (run record "Clock tree limits on the routed base").
 
+A clock ECO stage between routing and the timing ECO measures the trees on
+extracted wires and puts one ``sg13g2_buf_4`` after the driver of each leaf
+that arrives more than 0.22 ns before its clock's latest register, or less
+than 0.33 ns after its SRAM's clock for a read register, where the leaf has
+room for the delay. On the base it delayed 29 leaves by about 0.12 ns:
+register skew 0.217 ns, least SRAM advance 0.325 ns, and sign-off reads
+setup at +0.444 ns and hold at +0.102 ns (run record "Clock ECO on the routed
+design"). It leaves the final revision's trees as they are, because in its
+fuller rows the rerouted leaves went round congestion and spread the
+registers further.
+
 .. toctree::
    :hidden:
 

@@ -752,6 +752,14 @@ The routed stage edited in the same way and read with its own SPEF fails
 before any figure, with a line that names the SPEF file and ends in "leaves
 16 drivers without parasitics", because the added nets are not in it.
 
+On the base built from 3774d64, whose clock ECO stage delays the early
+leaves after routing, the routed stage reads 0.217 ns of ``clk_pix`` skew and
+a least SRAM advance of 0.325 ns (``u_linebuf_prev.u_bank_0``), and the check
+passes. The final revision's routed stage still fails on 0.348 ns of skew,
+which ``signoff/pending`` lists (run record "Clock ECO on the routed
+design"). The clock ECO stage measures with the same definitions but its own
+code, so that the check does not share its reading.
+
 The check measures the slow corner only. The fast corner's advance, on which
 the hold of the read registers rests, is not measured, and the upper limit
 relies on it staying under half of the slow corner's.

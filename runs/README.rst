@@ -450,6 +450,24 @@ decided something.
      - 19,797
      - 0
      - 1.903
+   * - base, clock ECO stage, whole sign-off run
+     - 3774d64
+     - sign-off, extracted
+     - 0.444 (func slow)
+     - 0.00
+     - 0.102 (fast)
+     - 2,257
+     - 0
+     - 1.699
+   * - final revision, clock ECO stage trial (not kept)
+     - 3774d64 with buffers in the final revision
+     - clock ECO, extracted in the flow
+     - not timed (skew 0.757)
+     - not timed
+     - not timed
+     - rerouted round congestion
+     - 0
+     - not kept
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:
@@ -475,6 +493,7 @@ and DRC is the router's count after detailed routing. Records:
 - :doc:`final_revision_estimates`
 - :doc:`release_1_0`
 - :doc:`fill_density`
+- :doc:`clock_eco`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.

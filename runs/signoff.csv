@@ -1,20 +1,20 @@
 name,figure,value
 bulbul_hr,bench_latency_cycles,32
 bulbul_hr,bench_pixels_per_cycle,1
-bulbul_hr,cell_area_um2,1.84821e+06
+bulbul_hr,cell_area_um2,1.84863e+06
 bulbul_hr,core_area_um2,6.64247e+06
 bulbul_hr,die_area_um2,6.96251e+06
 bulbul_hr,excepted_endpoints,247
 bulbul_hr,exceptions,11
-bulbul_hr,hold_slack_ns,0.106836
+bulbul_hr,hold_slack_ns,0.102274
 bulbul_hr,latency_spread_cycles,0
 bulbul_hr,max_delays_ns,18.45
 bulbul_hr,period_ns,6.45
-bulbul_hr,power_mw,154.574
-bulbul_hr,setup_slack_ns,0.412325
+bulbul_hr,power_mw,154.766
+bulbul_hr,setup_slack_ns,0.443976
 bulbul_hr,synth_cells,61049
 bulbul_hr,timed_endpoints,80281
-bulbul_hr,wire_length_um,7.91069e+06
+bulbul_hr,wire_length_um,7.91082e+06
 bulbul_hr_final,bench_latency_cycles,32
 bulbul_hr_final,bench_pixels_per_cycle,1
 bulbul_hr_final,cell_area_um2,1.94622e+06
