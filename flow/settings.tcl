@@ -154,8 +154,9 @@ set route_stop_slack [expr {$estimates_from_rules ? -1.29 : -0.645}]
 # routed: a second incremental global route on the rerouted final revision
 # overflowed across the whole die. In the final revision's fuller rows the
 # rerouted leaf nets went round congestion, and 41 delayed leaves arrived
-# 0.05 to 0.5 ns late, which spread its registers over 0.57 ns against 0.35
-# before (run record "Clock ECO on the routed design"). The stage measures
+# 0.05 to 0.5 ns late, which spread its registers over 0.76 ns against 0.35
+# before, or 0.57 ns with the buffers at their drivers (run record "Clock ECO
+# on the routed design"). The stage measures
 # the final revision's trees and leaves them as they are.
 set clock_eco_skew 0.22
 set clock_eco_advance 0.33
