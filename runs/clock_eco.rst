@@ -185,3 +185,21 @@ estimated from placement, since that stage writes no SPEF under the name
 that the check takes, and it read 0.251 ns of skew there; on the final
 stage with the extracted SPEF it reads 0.348 ns, the figure that
 ``signoff/pending`` gives.
+
+Release run
+-----------
+
+``signoff run --release`` on the same base build (b045a2d, whose base inputs
+rebuild the signed-off files byte for byte) gave SIGNOFF PASS with 30 checks
+passed, its record check holding the figures of ``runs/signoff.csv``::
+
+    PASS  routing      6 of 6 items passed, 767 s
+    PASS  lvs          11 of 11 items passed, 835 s
+    PASS  drc          3 of 3 items passed, 927 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bulbul_hr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The base with the clock ECO stage is release 1.1 of the base. As at release
+1.0, the kit's extra DRC rules and density were not checked.
