@@ -15,10 +15,11 @@ early checks on the placed one, the floorplan check, the clock tree check,
 the pin order check, the four-state reset simulation of the RTL and of the
 final stage's netlist, the refill unit's testbench, the crossing testbench
 and the scan shift simulation of the final stage's netlist. The clock tree
-check's miss on the routed trees of both revisions is listed in
-``signoff/pending``, and CI goes on after that check fails only while the row
-stands. For the final revision CI runs sign-off's function checks on the
-patched sources, the flow from the base's floorplan through the ECO stage,
+check passes on the base's final stage since the clock ECO stage. Its miss
+on the final revision's routed tree is listed in ``signoff/pending``, and CI
+goes on after that check fails only while the row stands. For the final revision CI runs sign-off's function checks on the
+patched sources, the flow from the base's floorplan through the clock ECO
+and ECO stages,
 the equivalence proof, the project's checks on that stage, the frozen
 comparison and sign-off's early, macro, placement, grid, antenna, slack and
 frozen checks. Sign-off's routing check, about 18 minutes a revision, runs
