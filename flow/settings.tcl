@@ -153,7 +153,9 @@ set route_stop_slack [expr {$estimates_from_rules ? -1.29 : -0.645}]
 # latest; the others are reported and left to the check. One round is
 # routed: a second incremental global route on the rerouted final revision
 # overflowed across the whole die. In the final revision's fuller rows the
-# rerouted leaf nets went round congestion, and 41 delayed leaves arrived
+# legalizer found room for the new buffers only 210 to 470 um from their
+# drivers, even when they were put at the drivers, and the lengthened leaf
+# nets made the 41 delayed leaves arrive
 # 0.05 to 0.5 ns late, which spread its registers over 0.76 ns against 0.35
 # before, or 0.57 ns with the buffers at their drivers (run record "Clock ECO
 # on the routed design"). The stage measures

@@ -98,13 +98,19 @@ Final revision
 --------------
 
 The same stage was tried on the final revision's routed database. Its
-rows are fuller (63.8%), and the incremental global route of the 82 changed
-nets left an overflow and was rerouted with the nets round the congestion.
-The 41 delayed leaves then arrived 0.05 to 0.5 ns late, and the registers
-spread over 0.757 ns (1.554 to 2.311 ns). With the buffers placed at their
-drivers' locations they spread over 0.572 ns, and with each early leaf's
-driver made ``sg13g2_buf_1`` in place of a buffer over 0.328 ns (1.481 to
-1.809 ns, the latest register now later). A second routed round on the
+rows are fuller (63.8%). The 41 delayed leaves then arrived 0.05 to 0.5 ns
+late, and the registers spread over 0.757 ns (1.554 to 2.311 ns). With the
+buffers put at their drivers' locations they spread over 0.572 ns. The
+cause is the legalizer: with the routed cells locked it found room for the
+new buffers only far from their drivers, 210 to 470 um for the four
+leaves read. In the second trial, which put
+them at the drivers, ``clock_delay_1_40025`` of ``clknet_leaf_66__001391_``
+ended 308 um from its driver and the leaf's two nets grew from 71 to 896 um
+of wire, and ``clknet_leaf_80__001391_`` from 114 to 1,428 um. The
+incremental global route of the 82 changed nets also left an overflow and
+was rerouted with the nets round it. With each early leaf's driver made
+``sg13g2_buf_1`` in place of a buffer, the registers spread over 0.328 ns
+(1.481 to 1.809 ns, the latest register now later). A second routed round on the
 first trial's database overflowed across the whole die (311,248 router
 violations). The stage therefore measures the final revision's trees and
 leaves them as they are (``clock_eco_rounds`` is 0 for it), and the final
