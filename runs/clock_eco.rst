@@ -209,3 +209,12 @@ passed, its record check holding the figures of ``runs/signoff.csv``::
 
 The base with the clock ECO stage is release 1.1 of the base. As at release
 1.0, the kit's extra DRC rules and density were not checked.
+
+The final revision's whole sign-off run on its build of a570d8c (``make
+final-signoff``, without ``--record``), whose ECO-stage and final DEFs are
+byte for byte those signed off, gave SIGNOFF PASS with 31 checks passed
+(rebuilt, levels and faults not applicable). The project's clock tree check
+on it failed on the listed skew, 0.350 ns, as before::
+
+    FAIL  skew clk_pix     19596 registers at 1.451 to 1.801 ns, mean 1.659 ns, skew 0.350 ns (limit 0.25)
+    SIGNOFF PASS bulbul_hr_final: 31 passed; not applicable: rebuilt, levels, faults
