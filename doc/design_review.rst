@@ -197,7 +197,7 @@ the registered ports and the scan chain capacity. These figures are derived in
        routed design delays the leaves that arrive early on extracted wires:
        the base then reads 0.217 ns of skew and at least 0.325 ns of advance,
        and passes (run record "Clock ECO on the routed design"). Still open
-       for the final revision, whose routed tree reads 0.348 ns of skew and
+       for the final revision, whose routed tree reads 0.350 ns of skew and
        which that stage leaves as it is (``signoff/pending``, row
        ``clock_tree_limits``)
    * - 17

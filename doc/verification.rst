@@ -756,7 +756,7 @@ before any figure, with a line that names the SPEF file and ends in "leaves
 On the base built from 3774d64, whose clock ECO stage delays the early
 leaves after routing, the routed stage reads 0.217 ns of ``clk_pix`` skew and
 a least SRAM advance of 0.325 ns (``u_linebuf_prev.u_bank_0``), and the check
-passes. The final revision's routed stage still fails on 0.348 ns of skew,
+passes. The final revision's routed stage still fails on 0.350 ns of skew,
 which ``signoff/pending`` lists (run record "Clock ECO on the routed
 design"). The clock ECO stage measures with the same definitions but its own
 code, so that the check does not share its reading.
