@@ -251,7 +251,7 @@ CLOCK_TREE_STAGE ?= $(CI_LAYOUT)
 CLOCK_TREE_EDIT ?=
 CLOCK_TREE_RUN := $(BUILD_DIR)/clock_tree/$(if $(CLOCK_TREE_EDIT),$(basename $(notdir $(CLOCK_TREE_EDIT))),$(CLOCK_TREE_STAGE))
 CLOCK_TREE_SOURCE := $(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).def
-CLOCK_TREE_SPEF := $(if $(CLOCK_TREE_EDIT),,$(if $(filter final,$(CLOCK_TREE_STAGE)),$(BUILD_DIR)/final/$(DESIGN).spef))
+CLOCK_TREE_SPEF := $(if $(CLOCK_TREE_EDIT),,$(if $(filter eco final,$(CLOCK_TREE_STAGE)),$(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).spef))
 
 .PHONY: clock-tree-check
 

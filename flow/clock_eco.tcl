@@ -8,13 +8,17 @@ source [file join [file dirname [info script]] settings.tcl]
 # leaves arrive early: the routed base spread its registers over 0.277 ns and
 # two SRAMs led their read registers by 0.281 ns, and the final revision spread
 # its registers over 0.350 ns (run record "Clock tree limits on the routed
-# base"). This stage measures each leaf net on the extracted routes and puts
-# one buffer after the driver of each leaf that arrives too early, which
-# delays that leaf's registers alone. Only leaves are delayed, and only where
-# the leaf's latest register has more room before the clock's latest
-# register than a buffer's delay. It routes the changed nets in one round and
-# extracts again. Timing repair follows in the ECO stage, on the new
-# arrivals.
+# base"). This stage measures each leaf net on the extracted routes and
+# delays each leaf that arrives too early, which delays that leaf's registers
+# alone. Where the rows hold room near the leaf's driver, a delay cell goes
+# after the driver: the fastest of the settings' cells whose delay covers the
+# lateness. In full rows the legalizer would put a new cell hundreds of
+# microns away, so there the driver itself becomes the smaller buffer, in its
+# own place, that brings the leaf's first register to the aim, timed on the
+# routed wires. Only leaves are delayed, and only where the leaf's latest
+# register has more room before the clock's latest register than the delay
+# with a margin. The stage routes the changed nets in one round and extracts
+# again. Timing repair follows in the ECO stage, on the new arrivals.
 
 read_views
 read_db $build/route/$design.odb
@@ -121,6 +125,92 @@ proc summary {label leaves} {
     return $spans
 }
 
+proc leaf_driver {net} {
+    foreach iterm [[$::block findNet $net] getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "clock_eco: leaf net $net has no driver"
+}
+
+proc destroy_wire {net} {
+    set wire [[$::block findNet $net] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {(abs($ax - $bx) + abs($ay - $by)) / double([$::block getDbUnitsPerMicron])}
+}
+
+# the free stretches of every row: row y -> list of {x_min x_max}
+proc free_rows {} {
+    set taken {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} { continue }
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set free {}
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        set x [$box xMin]
+        set cells {}
+        if {[dict exists $taken $y]} {
+            set cells [lsort -integer -index 0 [dict get $taken $y]]
+        }
+        foreach cell $cells {
+            lassign $cell x0 x1
+            if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} { continue }
+            if {$x0 > $x} { dict lappend free $y [list $x $x0] }
+            set x [expr {max($x, $x1)}]
+        }
+        if {$x < [$box xMax]} { dict lappend free $y [list $x [$box xMax]] }
+    }
+    return $free
+}
+
+# whether a stretch of a row within the reach of the driver takes the cell
+proc has_room {free driver cell} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set reach [expr {$::clock_eco_reach * $dbu}]
+    set width [[[ord::get_db] findMaster $cell] getWidth]
+    lassign [$driver getLocation] dx dy
+    dict for {y stretches} $free {
+        set rest [expr {$reach - abs($y - $dy)}]
+        if {$rest < $width} { continue }
+        foreach stretch $stretches {
+            lassign $stretch x0 x1
+            set x0 [expr {max($x0, $dx - $rest)}]
+            set x1 [expr {min($x1, $dx + $rest)}]
+            if {$x1 - $x0 >= $width} { return 1 }
+        }
+    }
+    return 0
+}
+
+# The leaf's driver made the fastest smaller buffer that brings its first
+# register to the need, timed on the routed wires, or else the slowest that
+# keeps its latest register before the clock's latest; the driver keeps its
+# place, and its old size if none serves.
+proc smaller_driver {net driver need latest} {
+    set old [[$driver getMaster] getName]
+    set index [lsearch -exact $::clock_eco_sizes $old]
+    if {$index < 0} { return {} }
+    set pins [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    set chosen {}
+    foreach size [lrange $::clock_eco_sizes [expr {$index + 1}] end] {
+        replace_cell [get_cells [$driver getName]] [get_lib_cells $size]
+        set times [lmap pin $pins { edge_time $pin }]
+        if {[tcl::mathfunc::max {*}$times] > $latest - $::clock_eco_margin} { break }
+        set chosen $size
+        if {[tcl::mathfunc::min {*}$times] >= $need} { break }
+    }
+    replace_cell [get_cells [$driver getName]] [get_lib_cells [expr {$chosen eq {} ? $old : $chosen}]]
+    return $chosen
+}
+
 # a report left by an earlier run of the stage is not counted
 file delete -force $stage_dir/clock_eco_drc.rpt
 extract routed
@@ -145,17 +235,33 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
         set first [tcl::mathfunc::min {*}$times]
         set room [expr {$latest - [tcl::mathfunc::max {*}$times]}]
         if {$first >= $need} { continue }
-        if {$room < $clock_eco_least_room} {
+        # the fastest delay cell whose delay covers the lateness, if the
+        # leaf has room for it before the clock's latest register
+        set late [expr {$need - $first}]
+        set cell {}
+        dict for {master delay} $clock_eco_cells {
+            if {$delay >= $late} {
+                set cell $master
+                break
+            }
+        }
+        if {$cell eq {}} {
+            set cell $master
+        }
+        if {$room < [dict get $clock_eco_cells $cell] + $clock_eco_margin} {
             puts [format "clock_eco: %s is %.3f ns early but only %.3f ns from the latest register, left as it is" \
-                $net [expr {$need - $first}] $room]
+                $net $late $room]
             continue
         }
-        lappend early $net
-        puts [format "clock_eco: %s, %d registers at %.3f ns, %.3f ns early" $net [llength $times] $first [expr {$need - $first}]]
+        lappend early $net $cell $need $latest
+        puts [format "clock_eco: %s, %d registers at %.3f ns, %.3f ns early" $net [llength $times] $first $late]
     }
     if {![llength $early]} { break }
 
-    # one buffer after each early leaf's driver; the leaf net keeps its loads and its name
+    # One delay cell after each early leaf's driver, where the rows hold
+    # room for it near the driver; the leaf net keeps its loads and its name.
+    # Where they do not, the driver itself is made a smaller buffer in its
+    # own place, which the legalizer need not move.
     set placed {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -163,17 +269,43 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
             lappend placed $inst
         }
     }
+    set free [free_rows]
     global_route -start_incremental
-    foreach net $early {
-        insert_buffer -buffer_cell $clock_eco_cell -net [get_nets $net] \
-            -buffer_name clock_delay_${round}_ -net_name clock_delay_${round}_
+    set inserted {}
+    foreach {net cell need latest} $early {
+        set driver [leaf_driver $net]
+        if {[has_room $free $driver $cell]} {
+            insert_buffer -buffer_cell $cell -net [get_nets $net] \
+                -buffer_name clock_delay_${round}_ -net_name clock_delay_${round}_
+            set buffer [leaf_driver $net]
+            dict set inserted [$buffer getName] [$driver getName]
+            puts "clock_eco: $net gets [$buffer getName], $cell"
+            destroy_wire $net
+        } else {
+            set size [smaller_driver $net $driver $need $latest]
+            if {$size eq {}} {
+                puts "clock_eco: $net has no room for $cell near its driver and no smaller driver delays it, left as it is"
+                continue
+            }
+            puts "clock_eco: $net has no room for $cell near its driver, [$driver getName] is made $size"
+            foreach iterm [$driver getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "POWER" && [[$iterm getNet] getSigType] ne "GROUND"} {
+                    destroy_wire [[$iterm getNet] getName]
+                }
+            }
+        }
         incr delayed
-        set wire [[$block findNet $net] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     detailed_placement
     foreach inst $placed {
         $inst setPlacementStatus PLACED
+    }
+    dict for {buffer driver} $inserted {
+        set distance [distance [$block findInst $buffer] [$block findInst $driver]]
+        if {$distance > $clock_eco_reach} {
+            error [format "clock_eco: %s was legalized %.1f um from its driver %s, beyond %.1f um" \
+                $buffer $distance $driver $clock_eco_reach]
+        }
     }
     check_placement -verbose
     global_route -end_incremental

@@ -38,6 +38,13 @@ proc extract {name} {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
     write_spef $::stage_dir/$name.spef
     read_spef $::stage_dir/$name.spef
+    set ::extracted $name
+}
+
+# the extraction of the saved layout under the stage's own name, which the
+# clock tree check reads
+proc keep_extraction {} {
+    file copy -force $::stage_dir/$::extracted.spef $::stage_dir/$::design.spef
 }
 
 # worst slack and failing endpoints of each scene and side, as a dict
@@ -65,7 +72,9 @@ proc worst {table side} {
     tcl::mathfunc::min {*}$values
 }
 
-# timing of the routed design on its extracted wires
+# timing of the routed design on its extracted wires; an extraction left by
+# an earlier run of the stage is not read
+file delete -force $stage_dir/$design.spef
 extract routed
 set before [slack_table routed]
 
@@ -93,6 +102,7 @@ if {$limit_margin == 0 && [worst $before max] >= 0 && [worst $before min] >= 0} 
     puts "eco: setup and hold met in every scene, the routed design is kept as it is"
     global_connect
     save_stage
+    keep_extraction
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
     exit
 }
@@ -192,5 +202,6 @@ puts [format "eco: %d cells added, %d resized or moved, %d nets routed again, %d
     $added [expr {[dict size $changed] - $added}] $rerouted $markers $antennas]
 
 extract repaired
+keep_extraction
 slack_table repaired
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt

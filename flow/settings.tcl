@@ -147,21 +147,22 @@ set route_stop_slack [expr {$estimates_from_rules ? -1.29 : -0.645}]
 # each clock's register skew to 0.25 ns and each SRAM's advance on its read
 # registers to at least 0.30 ns. The stage aims 0.03 ns inside both, because
 # the ECO stage's resizing and rerouting still move the leaf wires a little.
-# On the routed base one sg13g2_buf_4 after a leaf's driver delayed its seven
-# or eight registers by about 0.12 ns at the slow corner, so a leaf is
-# delayed only where its latest register has 0.15 ns before the clock's
-# latest; the others are reported and left to the check. One round is
-# routed: a second incremental global route on the rerouted final revision
-# overflowed across the whole die. In the final revision's fuller rows the
-# legalizer found room for the new buffers only 210 to 470 um from their
-# drivers, even when they were put at the drivers, and the lengthened leaf
-# nets made the 41 delayed leaves arrive
-# 0.05 to 0.5 ns late, which spread its registers over 0.76 ns against 0.35
-# before, or 0.57 ns with the buffers at their drivers (run record "Clock ECO
-# on the routed design"). The stage measures
-# the final revision's trees and leaves them as they are.
+# The delay cells, fastest first, with the delay that each added to a leaf
+# of three to eight registers at the slow corner on extracted wires: 0.10 to
+# 0.127 ns for sg13g2_buf_4 on both revisions, 0.235 to 0.241 ns for
+# sg13g2_dlygate4sd1_1 on the final revision. A leaf is delayed only where
+# its latest register has the cell's delay and a margin of 0.05 ns before the
+# clock's latest register; the others are reported and left to the check.
+# A cell goes only where a row holds room for it within the reach of the
+# leaf's driver: in the final revision's full rows, near the east edge of
+# the south leg, the legalizer put buffers 210 to 470 um from their drivers
+# when the rows had no room, and the lengthened leaf nets made those leaves
+# 0.05 to 0.5 ns late. There the driver becomes one of the smaller buffers
+# in its own place (run record "Clock ECO on the routed design").
 set clock_eco_skew 0.22
 set clock_eco_advance 0.33
-set clock_eco_cell sg13g2_buf_4
-set clock_eco_least_room 0.15
-set clock_eco_rounds [expr {$revision eq "final" ? 0 : 1}]
+set clock_eco_cells {sg13g2_buf_4 0.10 sg13g2_dlygate4sd1_1 0.23}
+set clock_eco_margin 0.05
+set clock_eco_reach 20
+set clock_eco_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set clock_eco_rounds 1
