@@ -107,22 +107,89 @@ if {$limit_margin == 0 && [worst $before max] >= 0 && [worst $before min] >= 0} 
     exit
 }
 
-# what each cell and net was before the repair
-set masters {}
-set locations {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set locations [$inst getName] [$inst getLocation]
-}
+# what each cell and net is before a repair
 proc connections {net} {
     lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
-set wiring {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} { dict set wiring [$net getName] [connections $net] }
+proc snapshot {} {
+    set ::masters {}
+    set ::locations {}
+    foreach inst [$::block getInsts] {
+        dict set ::masters [$inst getName] [[$inst getMaster] getName]
+        dict set ::locations [$inst getName] [$inst getLocation]
+    }
+    set ::wiring {}
+    foreach net [$::block getNets] {
+        if {![$net isSpecial]} { dict set ::wiring [$net getName] [connections $net] }
+    }
+}
+
+# cells that the repair added, resized or moved since the snapshot
+proc changed_cells {} {
+    set changed {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock]} { continue }
+        if {![dict exists $::masters $name] || [dict get $::masters $name] ne [[$inst getMaster] getName]
+            || [dict get $::locations $name] ne [$inst getLocation]} {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
+
+# Only new, resized and moved cells are legalized. The others are locked
+# for the legalizer and released after it, so that it cannot make room by
+# moving routed cells. Nets whose pins changed or moved are routed again
+# from the global routes. Returns the number of nets routed again.
+proc route_changes {changed} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]]} { continue }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set rerouted 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} { continue }
+        set touched [expr {![dict exists $::wiring [$net getName]] || [dict get $::wiring [$net getName]] ne [connections $net]}]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed [[$iterm getInst] getName]]} { set touched 1 }
+        }
+        if {!$touched} { continue }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr rerouted
+    }
+    global_route -end_incremental
+
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $::stage_dir/eco_drc.rpt -top_routing_layer Metal5 -verbose 1
+    set_thread_count $::env(PNR_THREADS)
+
+    # rerouted long nets can break antenna rules again
+    for {set round 0} {1} {incr round} {
+        set ::antennas [check_antennas -report_file $::stage_dir/antenna.rpt]
+        if {$::antennas == 0 || $round == 3} { break }
+        repair_antennas sg13g2_antennanp -ratio_margin 30
+        detailed_placement
+        detailed_route -output_drc $::stage_dir/eco_drc.rpt -top_routing_layer Metal5 -verbose 1
+    }
+    check_placement -verbose
+    global_connect
+    return $rerouted
 }
 
 # repair on the extracted wires, setup first
+snapshot
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -start_incremental
 set setup_margin 0.02
@@ -134,60 +201,39 @@ if {[worst $before max] < 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
 repair_timing -hold -hold_margin $hold_margin
+set masters_before $masters
+set changed [changed_cells]
+set rerouted [route_changes $changed]
+extract repaired
 
-# Only new, resized and moved cells are legalized. The others are locked
-# for the legalizer and released after it, so that it cannot make room by
-# moving routed cells.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isBlock]} { continue }
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [dict get $locations $name] eq [$inst getLocation]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+# The last detailed route can lengthen a net that the repair held within its
+# margin: in the final revision a sg13g2_buf_1's net grew from 0.212 to
+# 0.262 pF of nominal wire in the route after the hold repair, which sign-off's
+# slow corner read as 301 fF against the limit of 300 (run record "Clock ECO
+# on the final revision's full rows"). The limits are repaired again on the
+# new extraction, with the same margin, and routed, until the repair changes
+# nothing; a repair that still changes cells after three rounds stops the
+# stage.
+if {$limit_margin > 0} {
+    for {set round 1} {1} {incr round} {
+        snapshot
+        global_route -start_incremental
+        repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+        set again [changed_cells]
+        if {![dict size $again]} {
+            global_route -end_incremental
+            puts "eco: limits round $round changes nothing"
+            break
         }
-    } else {
-        dict set changed $name 1
+        if {$round > 3} {
+            error "eco: the limits repair still changes [dict size $again] cells after three rounds"
+        }
+        puts "eco: limits round $round changes [dict size $again] cells"
+        set changed [dict merge $changed $again]
+        incr rerouted [route_changes $again]
+        extract limits_$round
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# nets whose pins changed or moved are routed again from the global routes
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} { continue }
-    set touched [expr {![dict exists $wiring [$net getName]] || [dict get $wiring [$net getName]] ne [connections $net]}]
-    foreach iterm [$net getITerms] {
-        if {[dict exists $changed [[$iterm getInst] getName]]} { set touched 1 }
-    }
-    if {!$touched} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
-}
-global_route -end_incremental
-
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $stage_dir/eco_drc.rpt -top_routing_layer Metal5 -verbose 1
-set_thread_count $::env(PNR_THREADS)
-
-# rerouted long nets can break antenna rules again
-for {set round 0} {1} {incr round} {
-    set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-    if {$antennas == 0 || $round == 3} { break }
-    repair_antennas sg13g2_antennanp -ratio_margin 30
-    detailed_placement
-    detailed_route -output_drc $stage_dir/eco_drc.rpt -top_routing_layer Metal5 -verbose 1
-}
-check_placement -verbose
-global_connect
 
 save_stage
 
@@ -197,11 +243,10 @@ if {[file exists $stage_dir/eco_drc.rpt]} {
     set markers [regexp -all {violation type:} [read $report]]
     close $report
 }
-set added [llength [lmap name [dict keys $changed] { expr {[dict exists $masters $name] ? [continue] : $name} }]]
+set added [llength [lmap name [dict keys $changed] { expr {[dict exists $masters_before $name] ? [continue] : $name} }]]
 puts [format "eco: %d cells added, %d resized or moved, %d nets routed again, %d router violations, %d antenna violations" \
     $added [expr {[dict size $changed] - $added}] $rerouted $markers $antennas]
 
-extract repaired
 keep_extraction
-slack_table repaired
+slack_table $extracted
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
