@@ -190,10 +190,20 @@ proc has_room {free driver cell} {
     return 0
 }
 
+# worst slew at the leaf's loads
+proc leaf_slew {net} {
+    set slews {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        lappend slews [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
+    }
+    tcl::mathfunc::max {*}$slews
+}
+
 # The leaf's driver made the fastest smaller buffer that brings its first
 # register to the need, timed on the routed wires, or else the slowest that
-# keeps its latest register before the clock's latest; the driver keeps its
-# place, and its old size if none serves.
+# keeps its latest register before the clock's latest and its loads' slew
+# within the settings' limit; the driver keeps its place, and its old size
+# if none serves.
 proc smaller_driver {net driver need latest} {
     set old [[$driver getMaster] getName]
     set index [lsearch -exact $::clock_eco_sizes $old]
@@ -204,6 +214,7 @@ proc smaller_driver {net driver need latest} {
         replace_cell [get_cells [$driver getName]] [get_lib_cells $size]
         set times [lmap pin $pins { edge_time $pin }]
         if {[tcl::mathfunc::max {*}$times] > $latest - $::clock_eco_margin} { break }
+        if {[leaf_slew $net] > $::clock_eco_slew} { break }
         set chosen $size
         if {[tcl::mathfunc::min {*}$times] >= $need} { break }
     }
@@ -314,6 +325,14 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
     set_thread_count $::env(PNR_THREADS)
     global_connect
     extract round_$round
+
+    # the delayed leaves' clock slew on the new routes
+    foreach {net cell need latest} $early {
+        set slew [leaf_slew $net]
+        if {$slew > $clock_eco_slew} {
+            error [format "clock_eco: %s has a clock slew of %.3f ns, over %.3f ns" $net $slew $clock_eco_slew]
+        }
+    }
 }
 
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]

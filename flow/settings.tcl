@@ -158,11 +158,20 @@ set route_stop_slack [expr {$estimates_from_rules ? -1.29 : -0.645}]
 # the south leg, the legalizer put buffers 210 to 470 um from their drivers
 # when the rows had no room, and the lengthened leaf nets made those leaves
 # 0.05 to 0.5 ns late. There the driver becomes one of the smaller buffers
-# in its own place (run record "Clock ECO on the routed design").
+# in its own place (run record "Clock ECO on the routed design"), as long as
+# the slew at its leaf's clock pins stays within clock_eco_slew at the slow
+# corner. Sign-off holds clock pins to 150 ps at the typical corner; a leaf
+# of eight registers behind a sg13g2_buf_1 read 0.270 ns at the slow corner
+# in the flow and 172.7 ps there, 1.57 times less, and the routed trees'
+# slowest clock pins read 0.119 ns (final revision) and 0.135 ns (base). The
+# limit of 0.20 ns is about 128 ps at the typical corner (run record "Clock
+# ECO on the final revision's full rows"). The stage stops if a leaf that it
+# delayed ends over it.
 set clock_eco_skew 0.22
 set clock_eco_advance 0.33
 set clock_eco_cells {sg13g2_buf_4 0.10 sg13g2_dlygate4sd1_1 0.23}
 set clock_eco_margin 0.05
 set clock_eco_reach 20
+set clock_eco_slew 0.20
 set clock_eco_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set clock_eco_rounds 1
