@@ -230,7 +230,7 @@ CI_LAYOUT_CHECKS ?= macros,placement,grid,antenna,slack
 ci:
 	$(MAKE) --no-print-directory -j 4 ci-base final-ci ci-function final-ci-function
 
-ci-base: finish equiv ci-layout floorplan-check clock-tree-listed pins-check ci-early xcheck xcheck-netlist sim-refill \
+ci-base: finish equiv ci-layout floorplan-check clock-tree-check pins-check ci-early xcheck xcheck-netlist sim-refill \
 	sim-crossing scan-shift
 
 ci-function:
@@ -265,17 +265,8 @@ clock_tree_run = mkdir -p $(CLOCK_TREE_RUN) && \
 clock-tree-check: $(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).odb scripts/check_clock_tree.tcl $(CLOCK_TREE_EDIT)
 	$(clock_tree_run)
 
-# The routed trees of both revisions miss the plan's limits by a little (signoff/pending, row clock_tree_limits).
-# CI and the whole run go on after a miss only while that row is listed. The check runs in this make and
-# not in one that it starts, which would build the same stages' stamps beside it in a parallel make (and,
-# in the final revision's inner make, without the -o that keeps its frozen floorplan).
-.PHONY: clock-tree-listed
-
-clock-tree-listed: $(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).odb scripts/check_clock_tree.tcl
-	{ $(clock_tree_run); } || grep '^clock_tree_limits ' signoff/pending
-
 # the whole sign-off run on the routed design, with the project's own checks
-signoff: finish equiv floorplan-check clock-tree-listed pins-check xcheck xcheck-netlist sim-crossing scan-shift
+signoff: finish equiv floorplan-check clock-tree-check pins-check xcheck xcheck-netlist sim-crossing scan-shift
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full \
 		|| status=1; \

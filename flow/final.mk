@@ -17,7 +17,7 @@ final_make = $(MAKE) --no-print-directory REVISION=final BUILD_DIR=$(FINAL_BUILD
 	RTL_FILES="$(FINAL_RTL_FILES)" -o $(FINAL_FLOORPLAN)
 
 .PHONY: final-synth final-floorplan $(FINAL_STAGES) final-handoff final-integration-figures final-checks compare-frozen \
-	final-ci final-ci-function final-ci-layout final-ci-early final-signoff
+	final-ci final-ci-function final-ci-layout final-ci-early final-signoff final-rows-image
 
 final-synth: $(FINAL_RTL_FILES)
 	$(final_make) synth
@@ -42,6 +42,16 @@ final-handoff: $(FINAL_FLOORPLAN)
 final-integration-figures: $(FINAL_FLOORPLAN)
 	$(final_make) FIGURES_FILE=doc/integration_figures_final.inc integration-figures
 
+# picture of the full rows at the east edge of the south leg, where the clock ECO stage makes leaf drivers
+# smaller in place (run record "Clock ECO on the final revision's full rows")
+final-rows-image: runs/images/final_east_rows.png
+
+runs/images/final_east_rows.png: $(FINAL_BUILD_DIR)/final/$(DESIGN).odb flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_BUILD_DIR)/final/$(DESIGN).def IMAGE_AREA="2920 660 3122 960" IMAGE_FILE=$@ \
+		$(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(FINAL_BUILD_DIR)/final/rows_image.log
+	$(MAGICK) $@ -colors 32 $@
+
 # the project's own checks of the final revision on one stage, the routed one after the ECO in CI
 FINAL_CI_LAYOUT ?= eco
 FINAL_CI_LAYOUT_CHECKS ?= $(CI_LAYOUT_CHECKS)
@@ -52,7 +62,7 @@ stage_target = final-$(if $(filter final,$(1)),finish,$(1))
 # stamps, so each target that starts one waits for the stage that it reads.
 final-checks: $(call stage_target,$(FINAL_STAGE)) compare-frozen
 	$(final_make) EQUIV_STAGE=$(FINAL_STAGE) SCAN_SHIFT_STAGE=$(FINAL_STAGE) CLOCK_TREE_STAGE=$(FINAL_STAGE) \
-		XCHECK_STAGE=$(FINAL_STAGE) equiv floorplan-check clock-tree-listed pins-check xcheck xcheck-netlist scan-shift
+		XCHECK_STAGE=$(FINAL_STAGE) equiv floorplan-check clock-tree-check pins-check xcheck xcheck-netlist scan-shift
 
 # SRAMs and power grid against the base's, on the final revision's layout or on an edited copy of it
 FROZEN_STAGE ?= $(FINAL_STAGE)

@@ -18,4 +18,8 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
+# the whole die, or the area in microns that IMAGE_AREA gives (x0 y0 x1 y1)
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+    lappend options -area $::env(IMAGE_AREA)
+}
 save_image -width 1000 {*}$options $::env(IMAGE_FILE)
