@@ -196,10 +196,11 @@ the registered ports and the scan chain capacity. These figures are derived in
        (:doc:`verification`, section Clock trees). A clock ECO stage on the
        routed design delays the leaves that arrive early on extracted wires:
        the base then reads 0.217 ns of skew and at least 0.325 ns of advance,
-       and passes (run record "Clock ECO on the routed design"). Still open
-       for the final revision, whose routed tree reads 0.350 ns of skew and
-       which that stage leaves as it is (``signoff/pending``, row
-       ``clock_tree_limits``)
+       and passes (run record "Clock ECO on the routed design"). In the final
+       revision's full rows the stage makes a leaf's driver a smaller buffer
+       in place where no row near it has room for a new cell; its routed
+       tree then reads 0.224 ns of skew and passes (run record "Clock ECO on
+       the final revision's full rows")
    * - 17
      - Two pixel resets a few ``clk_fab`` cycles apart, with COMMIT written
        as soon as PIX_IN_RESET falls after the first. The request rises at

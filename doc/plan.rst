@@ -897,9 +897,14 @@ than 0.33 ns after its SRAM's clock for a read register, where the leaf has
 room for the delay. On the base it delayed 29 leaves by about 0.12 ns:
 register skew 0.217 ns, least SRAM advance 0.325 ns, and sign-off reads
 setup at +0.444 ns and hold at +0.102 ns (run record "Clock ECO on the routed
-design"). It leaves the final revision's trees as they are, because in its
-fuller rows the rerouted leaves went round congestion and spread the
-registers further.
+design"). In the final revision's fuller rows the legalizer put such buffers
+hundreds of microns from their drivers, which spread the registers further.
+The stage therefore puts a cell in only where a row within 20 um of the
+leaf's driver has room for it, takes ``sg13g2_dlygate4sd1_1`` where one
+buffer's delay is too little, and elsewhere makes the driver a smaller
+buffer in its own place. On the final revision it delayed 41 leaves, 17 of
+them by a smaller driver: register skew 0.224 ns on the final stage (run
+record "Clock ECO on the final revision's full rows").
 
 .. toctree::
    :hidden:

@@ -15,9 +15,8 @@ early checks on the placed one, the floorplan check, the clock tree check,
 the pin order check, the four-state reset simulation of the RTL and of the
 final stage's netlist, the refill unit's testbench, the crossing testbench
 and the scan shift simulation of the final stage's netlist. The clock tree
-check passes on the base's final stage since the clock ECO stage. Its miss
-on the final revision's routed tree is listed in ``signoff/pending``, and CI
-goes on after that check fails only while the row stands. For the final revision CI runs sign-off's function checks on the
+check passes on both revisions' routed stages since the clock ECO stage, and
+a miss fails CI. For the final revision CI runs sign-off's function checks on the
 patched sources, the flow from the base's floorplan through the clock ECO
 and ECO stages,
 the equivalence proof, the project's checks on that stage, the frozen
@@ -685,9 +684,10 @@ Clock trees
 ``scripts/check_clock_tree.tcl`` holds the built trees to the limits of
 :doc:`plan_timing`, section Clock tree limits. It reads the DEF of a stage
 with the kit's slow views and the functional constraints, with the clocks
-propagated. On the routed stage the wires come from its extracted SPEF, and
-the check fails if any driver is left without parasitics. On an earlier stage
-they are estimated from placement, as in the clock tree stage. Arrivals are
+propagated. On the ECO and final stages the wires come from the stage's
+extracted SPEF, and the check fails if any driver is left without
+parasitics. On an earlier stage they are estimated from placement, as in the
+clock tree stage. Arrivals are
 read at every register clock pin rather than taken from a skew report, which
 can count far more than the spread of the registers themselves. The read
 registers of each SRAM are traced from its data outputs. The check prints one
@@ -756,9 +756,11 @@ before any figure, with a line that names the SPEF file and ends in "leaves
 On the base built from 3774d64, whose clock ECO stage delays the early
 leaves after routing, the routed stage reads 0.217 ns of ``clk_pix`` skew and
 a least SRAM advance of 0.325 ns (``u_linebuf_prev.u_bank_0``), and the check
-passes. The final revision's routed stage still fails on 0.350 ns of skew,
-which ``signoff/pending`` lists (run record "Clock ECO on the routed
-design"). The clock ECO stage measures with the same definitions but its own
+passes. On the final revision built from a4c821c, whose clock ECO stage
+also makes drivers smaller in full rows, the final stage reads 0.224 ns of
+``clk_pix`` skew with every SRAM's advance within its limits, and the check
+passes (run record "Clock ECO on the final revision's full rows"). CI reads
+the final revision's ECO stage with that stage's own extraction. The clock ECO stage measures with the same definitions but its own
 code, so that the check does not share its reading.
 
 The check measures the slow corner only. The fast corner's advance, on which

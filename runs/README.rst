@@ -468,6 +468,26 @@ decided something.
      - rerouted round congestion
      - 0
      - not kept
+   * - final revision, clock ECO trials, one cell type for every early
+       leaf (not kept)
+     - 3774d64, aim 0.24 ns
+     - clock ECO, extracted in the flow
+     - not timed (skew 0.306 to 0.726)
+     - not timed
+     - not timed
+     - route as in trial 24
+     - 0
+     - not kept
+   * - final revision, clock ECO with delay cells by lateness and drivers
+       made smaller in full rows, whole sign-off run
+     - e5c0202
+     - sign-off, extracted
+     - 0.116 (func slow, recovery)
+     - 0.00
+     - 0.051 (fast)
+     - 19,797, route as in trial 24
+     - 0
+     - 1.946, sign-off's cell area
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:
@@ -494,6 +514,7 @@ and DRC is the router's count after detailed routing. Records:
 - :doc:`release_1_0`
 - :doc:`fill_density`
 - :doc:`clock_eco`
+- :doc:`clock_eco_final`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.

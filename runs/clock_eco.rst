@@ -120,7 +120,9 @@ signed off. Its miss stays listed in ``signoff/pending`` as
 
 Not tried: delaying the final revision's early leaves with a delay cell at
 each leaf's driver and no new net detour, speeding its late gated leaves,
-or routing the new nets on held tracks.
+or routing the new nets on held tracks. The run record "Clock ECO on the final revision's
+full rows" later found where the rows had no room and delayed those leaves
+by making their drivers smaller in place.
 
 Sign-off
 --------
