@@ -250,6 +250,17 @@ slowest clock pins before the stage read 0.119 ns (final revision) and
 0.135 ns (base). The stage now takes a smaller driver only while its loads'
 slew stays within 0.20 ns at the slow corner, about 128 ps at the typical
 corner, and stops if a leaf that it delayed ends over that (commit e5c0202).
+Run on the same routed database from a copy of the flow whose settings held
+``clock_eco_slew`` at 0.15 ns, the stage took ``sg13g2_buf_2`` for most of
+the full rows' drivers, left two leaves as they were, and then stopped on a
+leaf with a new delay cell::
+
+    Error: clock_eco.tcl, 336 clock_eco: clknet_leaf_1338_clk_pix has a clock slew of 0.169 ns, over 0.150 ns
+
+The stage's other new stop, on a cell that the legalizer puts beyond the
+reach of its driver, has not been seen to fire: no input was found that
+gives a row room within the reach and still makes the legalizer put the
+cell further away.
 The run's other checks passed, among them setup, hold, IR drop, DRC, LVS
 and routing. Its figures were written to ``runs/signoff.csv`` by
 ``--record`` although the run failed; that file was restored.
@@ -317,3 +328,23 @@ run's split between the two was not kept. ``runs/signoff.csv`` holds the new
 figures of the final revision; the base's rows are those of its unchanged
 layout. The row ``clock_tree_limits`` is taken out of ``signoff/pending``,
 which lists nothing now, and CI and the whole run fail on a clock tree miss.
+
+Release run
+-----------
+
+``signoff run --release`` on the same build of the final revision (``make
+final-signoff SIGNOFF_FLAGS=--release``, 24 minutes) gave SIGNOFF PASS with
+31 checks passed, its record check holding the figures of
+``runs/signoff.csv``::
+
+    PASS  routing      6 of 6 items passed, 974 s
+    PASS  drc          3 of 3 items passed, 1120 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  lvs          11 of 11 items passed, 1183 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bulbul_hr_final: 31 passed; not applicable: rebuilt, levels, faults
+
+The final revision with this clock ECO stage is release 1.1 of the final
+revision. As at release 1.0, the kit's extra DRC rules and density were not
+checked in it.
