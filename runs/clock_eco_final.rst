@@ -348,3 +348,20 @@ final-signoff SIGNOFF_FLAGS=--release``, 24 minutes) gave SIGNOFF PASS with
 The final revision with this clock ECO stage is release 1.1 of the final
 revision. As at release 1.0, the kit's extra DRC rules and density were not
 checked in it.
+
+CI
+--
+
+A clean clone of 439ff26 passed ``.ci/run`` with an empty HOME in 862 s,
+with a sign-off DRC run of four jobs beside it. It rebuilt byte for byte::
+
+    bulbul_hr/place/bulbul_hr.def        ff9f09c44623bf25 (as at 590f082)
+    bulbul_hr/final/bulbul_hr.def        76fa41dd29281a7d (as at 3774d64)
+    bulbul_hr/final/bulbul_hr.v          86f021d25dede8e5 (as at 3774d64)
+    bulbul_hr_final/eco/bulbul_hr.def    61e366581d58f3d6 (as signed off here)
+
+and its clock tree checks passed on the base's final stage and on the final
+revision's ECO stage, now read with that stage's extraction::
+
+    PASS  skew clk_pix     18539 registers at 1.345 to 1.563 ns, mean 1.432 ns, skew 0.217 ns (limit 0.25)
+    PASS  skew clk_pix     19596 registers at 1.563 to 1.799 ns, mean 1.660 ns, skew 0.235 ns (limit 0.25)
