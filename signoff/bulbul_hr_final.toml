@@ -14,10 +14,13 @@ synth = "$build/synth/bulbul_hr.v"
 def = "$build/$layout/bulbul_hr.def"
 gds = "$build/final/bulbul_hr.gds"
 
-# The kit's extra rules run on one core, and at this die size they would take
-# several hours. A release run of a design over 10,000 cells leaves them out too.
+# The kit's extra rules run in parts beside the main rules. On the base's
+# routed GDS with four jobs they passed in 45 minutes, against 17 for the main
+# rules alone (run record "Clock ECO on the final revision's full rows"), so
+# the whole run takes them. A release run of a design over 10,000 cells leaves
+# them out whatever this says.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # The final revision is laid out on the base's floorplan and power grid. The
 # SRAMs and the grid below TopMetal1 are compared with the base's by the
