@@ -289,3 +289,16 @@ the registered ports and the scan chain capacity. These figures are derived in
        and soft blockages legible, and the routed picture stays in the run
        records.
      - ``make image`` and ``make route-image``
+   * - 25
+     - The README said that the kit's extra DRC rules and metal density were
+       left to a release run, but sign-off's release run leaves out the
+       extra rules for a design of more than 10,000 cells and checks no
+       density, and the flow's GDS has no metal fill.
+     - medium
+     - The whole sign-off run of both revisions takes the extra rules, and
+       they pass. Density stays unchecked, and the README says why: with the
+       fill step on a copy of the GDS, TopMetal2 (the chip's layer), the
+       windows across the notch's edges and Metal2 and Metal3 stay under the
+       kit's limits in the block alone.
+     - run records "The kit's extra DRC rules" and "Fill for the kit's
+       density rules"

@@ -488,6 +488,16 @@ decided something.
      - 19,797, route as in trial 24
      - 0
      - 1.946, sign-off's cell area
+   * - base with the final revision's four layout settings (trial, not
+       kept)
+     - ab8e4e2, settings changed in a scratch worktree
+     - ECO, extracted in the flow
+     - +0.261 (func slow)
+     - 0.00
+     - 0.035 (fast)
+     - 5,005
+     - 0
+     - 1.772, final stage
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:
@@ -515,6 +525,8 @@ and DRC is the router's count after detailed routing. Records:
 - :doc:`fill_density`
 - :doc:`clock_eco`
 - :doc:`clock_eco_final`
+- :doc:`extra_rules`
+- :doc:`base_final_settings`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.

@@ -1,5 +1,5 @@
 Clock ECO on the final revision's full rows
-==========================================
+===========================================
 
 The clock ECO stage brought the base's trees within the timing plan's clock
 tree limits, but it left the final revision's as they were: its trial there

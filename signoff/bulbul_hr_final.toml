@@ -16,9 +16,9 @@ gds = "$build/final/bulbul_hr.gds"
 
 # The kit's extra rules run in parts beside the main rules. On the base's
 # routed GDS with four jobs they passed in 45 minutes, against 17 for the main
-# rules alone (run record "Clock ECO on the final revision's full rows"), so
-# the whole run takes them. A release run of a design over 10,000 cells leaves
-# them out whatever this says.
+# rules alone (run record "The kit's extra DRC rules"), so the whole run takes
+# them. A release run of a design over 10,000 cells leaves them out whatever
+# this says.
 [decks]
 extra_rules = true
 
