@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route clock_eco eco finish image route-image clean handoff FORCE
+.PHONY: all synth floorplan scan pdn place cts route clock_eco eco finish image route-image fill-gds clean handoff FORCE
 
 include tools/tools.mk
 
@@ -122,6 +122,14 @@ $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha256
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb
 	STAGE_DIR=$(FINAL_DIR) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(FINAL_DIR)/gds.log
 
+# A filled copy of the GDS, for a chip that takes the block with its fill.
+# The signed-off GDS stays without metal fill, since the block alone cannot
+# meet the kit's density rules and the chip judges them.
+fill-gds: $(FINAL_DIR)/$(DESIGN)_filled.gds
+
+$(FINAL_DIR)/$(DESIGN)_filled.gds: $(FINAL_DIR)/$(DESIGN).gds flow/fill.py
+	$(PYTHON_EXE) flow/fill.py $< $(FINAL_DIR)/$(DESIGN).def $@ 2>&1 | tee $(FINAL_DIR)/fill.log
+
 route-image: runs/images/route.png
 
 runs/images/route.png: $(FINAL_DIR)/$(DESIGN).gds flow/gds.py
@@ -216,6 +224,8 @@ include eco/eco.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 8
+# The final revision's whole run at eight jobs once ran out of the machine's 47 GB.
+WHOLE_SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 # Sign-off's routing check takes about 18 minutes on each routed revision,
@@ -265,13 +275,15 @@ clock_tree_run = mkdir -p $(CLOCK_TREE_RUN) && \
 clock-tree-check: $(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).odb scripts/check_clock_tree.tcl $(CLOCK_TREE_EDIT)
 	$(clock_tree_run)
 
-# the whole sign-off run on the routed design, with the project's own checks
+# The whole sign-off runs of both revisions, with the project's own checks.
+# The final revision's run goes on after a failure of the base's, and the
+# recursive make stands on a line of its own, so that make -n runs no sign-off.
 signoff: finish equiv floorplan-check clock-tree-check pins-check xcheck xcheck-netlist sim-crossing scan-shift
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full \
-		|| status=1; \
-	$(MAKE) --no-print-directory final-signoff || status=1; \
-	exit $$status
+	rm -f $(SIGNOFF_OUT)/full.failed
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=final -j $(WHOLE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full \
+		|| touch $(SIGNOFF_OUT)/full.failed
+	$(MAKE) --no-print-directory final-signoff
+	test ! -e $(SIGNOFF_OUT)/full.failed
 
 # sign-off's feed points, from the power grid of the layout
 power-sources: $(PDN_DIR)/$(DESIGN).odb scripts/power_sources.tcl

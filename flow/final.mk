@@ -16,7 +16,7 @@ FINAL_STAGES := final-scan final-pdn final-place final-cts final-route final-clo
 final_make = $(MAKE) --no-print-directory REVISION=final BUILD_DIR=$(FINAL_BUILD_DIR) \
 	RTL_FILES="$(FINAL_RTL_FILES)" -o $(FINAL_FLOORPLAN)
 
-.PHONY: final-synth final-floorplan $(FINAL_STAGES) final-handoff final-integration-figures final-checks compare-frozen \
+.PHONY: final-synth final-floorplan $(FINAL_STAGES) final-handoff final-fill-gds final-integration-figures final-checks compare-frozen \
 	final-ci final-ci-function final-ci-layout final-ci-early final-signoff final-rows-image
 
 final-synth: $(FINAL_RTL_FILES)
@@ -37,6 +37,9 @@ $(FINAL_STAGES): final-%: $(FINAL_FLOORPLAN)
 
 final-handoff: $(FINAL_FLOORPLAN)
 	$(final_make) handoff pins-check
+
+final-fill-gds: $(FINAL_FLOORPLAN)
+	$(final_make) fill-gds
 
 # the final revision's figures for the integration notes, from its hand-off views and whole sign-off run
 final-integration-figures: $(FINAL_FLOORPLAN)
@@ -79,16 +82,16 @@ compare-frozen: $(FINAL_DIR)/$(DESIGN).odb $(call stage_target,$(FROZEN_STAGE)) 
 # sign-off of the final revision, with the base's floorplan and grid as the start of [frozen]
 FINAL_SIGNOFF_CONFIG := signoff/$(FINAL_DESIGN).toml
 FINAL_SIGNOFF_OUT := $(FINAL_BUILD_DIR)/signoff
-final_signoff = signoff run $(FINAL_SIGNOFF_CONFIG) -D build=$(FINAL_BUILD_DIR) -D base=$(BUILD_DIR) -j $(SIGNOFF_JOBS)
+final_signoff = signoff run $(FINAL_SIGNOFF_CONFIG) -D build=$(FINAL_BUILD_DIR) -D base=$(BUILD_DIR)
 
 final-ci-function: eco-src
-	$(final_signoff) --only $(CI_CHECKS) --out $(FINAL_SIGNOFF_OUT)/function
+	$(final_signoff) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(FINAL_SIGNOFF_OUT)/function
 
 final-ci-layout: $(call stage_target,$(FINAL_CI_LAYOUT)) $(PDN_DIR)/$(DESIGN).odb
-	$(final_signoff) -D layout=$(FINAL_CI_LAYOUT) --only $(FINAL_CI_LAYOUT_CHECKS),frozen --out $(FINAL_SIGNOFF_OUT)/layout
+	$(final_signoff) -j $(SIGNOFF_JOBS) -D layout=$(FINAL_CI_LAYOUT) --only $(FINAL_CI_LAYOUT_CHECKS),frozen --out $(FINAL_SIGNOFF_OUT)/layout
 
 final-ci-early: final-place
-	$(final_signoff) --early $(FINAL_BUILD_DIR)/place/$(DESIGN).def --out $(FINAL_SIGNOFF_OUT)/early
+	$(final_signoff) -j $(SIGNOFF_JOBS) --early $(FINAL_BUILD_DIR)/place/$(DESIGN).def --out $(FINAL_SIGNOFF_OUT)/early
 
 # The frozen comparison in final-checks reads the base's final layout, so
 # final-ci waits for it here rather than have its inner makes build it
@@ -101,6 +104,6 @@ final-ci: $(call stage_target,$(FINAL_CI_LAYOUT)) $(FINAL_DIR)/$(DESIGN).odb
 # the whole sign-off run on the final revision's GDS
 final-signoff: final-finish $(PDN_DIR)/$(DESIGN).odb
 	$(MAKE) --no-print-directory FINAL_STAGE=final final-checks
-	$(final_signoff) -D layout=final $(SIGNOFF_FLAGS) --out $(FINAL_SIGNOFF_OUT)/full
+	$(final_signoff) -D layout=final -j $(WHOLE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(FINAL_SIGNOFF_OUT)/full
 
 endif
