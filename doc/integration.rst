@@ -25,6 +25,16 @@ placer can therefore put the motion-compensation block in the notch, and its
 router can use every layer there. Over the L the chip routes on TopMetal2
 only.
 
+Each signal pin of the abstract carries the antenna figures of the block's
+side of its net: the metal and cut areas on each layer, the gate
+area of an input and the diffusion area of an output. The chip's router
+needs them to check and repair the nets that cross the block's edge. Inputs
+that drive no gate (``ahb_trans[0]``, ``ahb_wdata[31:12]`` and
+``mv_data[39:36]``) carry no gate area. Inside the block, both revisions'
+GDS also pass the kit's antenna rules when a driver is counted as
+protection only where it joins the gate on the layer checked or below (run
+record "Sign-off from clean checkouts").
+
 The figures below depend on the layout. They are written by
 ``make integration-figures`` from the hand-off views of one build folder, and
 the table titles name the run and commit that they come from.

@@ -1006,8 +1006,9 @@ The equivalence proof covers the functional mode only, with ``scan_en`` held
 at 0, and does not look for glitches on clocks and resets.
 
 The testbench has been run on netlists only by sign-off's gatesim check in
-the whole sign-off run, outside CI. On 452b17d that check passed with 20 of
-20 items (run record "First whole sign-off run"). By sign-off's own
+the whole sign-off run, outside CI. In the whole runs from a clean clone of
+1aa23a4 it passed with 20 of 20 items on the base and 22 of 22 on the final
+revision (run record "Sign-off from clean checkouts"). By sign-off's own
 description it runs every testbench run on the synthesized and on the final
 netlist in Verilator, with the cells' Liberty functions and no delays, from
 three random starts and from all ones. The project's own make targets run

@@ -498,6 +498,25 @@ decided something.
      - 5,005
      - 0
      - 1.772, final stage
+   * - base, whole sign-off run from clean clones of 1aa23a4 and of the
+       tag v1.1-base
+     - 1aa23a4, 337872d
+     - sign-off, extracted
+     - 0.444 (func slow)
+     - 0.00
+     - 0.102 (fast)
+     - 2,257
+     - 0
+     - 1.699
+   * - final revision, whole sign-off run from a clean clone
+     - 1aa23a4
+     - sign-off, extracted
+     - 0.116 (func slow, recovery)
+     - 0.00
+     - 0.051 (fast)
+     - 19,797, route as in trial 24
+     - 0
+     - 1.946, sign-off's cell area
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:
@@ -527,6 +546,7 @@ and DRC is the router's count after detailed routing. Records:
 - :doc:`clock_eco_final`
 - :doc:`extra_rules`
 - :doc:`base_final_settings`
+- :doc:`signoff_clean_checkout`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.

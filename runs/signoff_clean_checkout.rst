@@ -1,0 +1,121 @@
+Sign-off from clean checkouts
+=============================
+
+The signed-off figures of both revisions came from whole sign-off runs on
+build folders that had been kept between sessions, and the rebuilds from a
+clean clone had been shown by CI, which stops at detailed routing and the
+project's checks. Two clean clones were therefore built and signed off
+whole, each with an empty HOME and a build folder of its own.
+
+Head of the repository
+----------------------
+
+A clean clone of 1aa23a4 ran ``make -j2 signoff``, which builds both
+revisions to GDS, runs the project's checks and then the whole sign-off run
+of each revision without ``--record``, so that sign-off's record check
+holds the run's figures to ``runs/signoff.csv``.
+
+The base's flow took under four minutes to its GDS, and its placed and
+final DEFs and its netlist are byte for byte those that were signed off. The
+project's checks passed (floorplan, clock tree with 0.217 ns of skew, pins,
+four-state reset simulation of the RTL and of the routed netlist, crossing
+testbench, scan shift). The whole run, with the kit's extra DRC rules, took
+45 minutes::
+
+    PASS  gatesim      20 of 20 items passed, 624 s
+    PASS  drc          3 of 3 items passed, 2673 s
+            note: density was not checked
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bulbul_hr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The final revision's flow then took six minutes, and its ECO-stage and
+final DEFs and its netlist equal those of the build that was signed off. Its
+whole run at eight jobs passed every check up to ``mutants`` (1,304 s) and
+was then ended by the kernel for lack of memory while the DRC parts ran::
+
+    Out of memory: Killed process 22200 (python3) total-vm:19312892kB, anon-rss:14888424kB
+    make[1]: *** [flow/final.mk:104: final-signoff] Killed
+
+Sign-off's own process held 14.9 GB at that moment, two synthesis processes
+of its checks 7.7 and 6.7 GB and three DRC processes 2.9 to 3.8 GB, on a
+machine of 47 GB with nothing else running. The same revision had passed
+at eight jobs in an earlier session. ``make final-signoff`` with six jobs
+was then run in the same clone, on the same build, after the hand-off views
+below, and passed in 56 minutes::
+
+    PASS  frozen       6 of 6 items passed, 389 s
+    PASS  gatesim      22 of 22 items passed, 1832 s
+    PASS  drc          3 of 3 items passed, 3241 s
+            note: density was not checked
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bulbul_hr_final: 31 passed; not applicable: rebuilt, levels, faults
+
+The figures of both runs equal those in ``runs/signoff.csv`` to the digits
+held there (base setup +0.444 ns, hold +0.102 ns, 154.8 mW; final revision
+setup +0.116 ns, hold +0.051 ns, 185.2 mW).
+
+Changes that followed
+---------------------
+
+The whole runs of ``make signoff`` and ``make final-signoff`` now take six
+jobs (``WHOLE_SIGNOFF_JOBS``), and CI's partial runs keep eight. The
+``signoff`` recipe held the base's run and the recursive make of the final
+revision's run on one shell line, so that ``make -n signoff`` ran the base's
+whole sign-off run; it was started that way once in the kept build folder
+and stopped. The recursive make now stands on a line of its own. Neither
+change was taken through a whole run again.
+
+Base release tag
+----------------
+
+A clean clone checked out at ``v1.1-base`` (337872d) built the base with
+``make -j2 finish`` and the project's checks of that commit in five minutes.
+Its placed and final DEFs and netlist are byte for byte those of the head's
+base above. Sign-off's whole run with the tag's own configuration, which
+leaves out the kit's extra DRC rules, took 20 minutes::
+
+    PASS  drc          3 of 3 items passed, 1162 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bulbul_hr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Hand-off views
+--------------
+
+``make handoff handoff-final`` in the head's clone took 68 seconds. Every
+view of both revisions (abstract, Liberty and SPEF of each corner, netlist,
+both modes' SDC and the pin order) is byte for byte that of the kept build
+folder. Each timing model is written in a session of its own, and the
+models differ by corner as they should: the clock-to-output of
+``px_data[0]`` at the smallest load and slew is 2.281, 1.421 and 0.927 ns
+in the base's slow, typical and fast models, and 2.148, 1.341 and 0.881 ns
+in the final revision's.
+
+Antennas with drivers joined only above
+---------------------------------------
+
+The kit's antenna deck counts a driver's diffusion as protection of a gate
+even where the two are joined only on a higher metal, which does not
+protect the gate while the lower layers are etched. A copy of the deck was
+made at run time, as the sign-off command's notes on closing (section
+ihp-sg13g2) give it, in which a gate counts as protected on a layer only
+where a diode or a driver joins it on that layer or below. It was run on
+each revision's routed GDS (``klayout -b -r``, one thread, 21 and 24
+minutes). Neither GDS has a marker in any antenna rule.
+
+The copy was first run on a small layout written by
+``tests/cases/antenna_driver_on_metal2.py``: a buffer input on 60 um2 of
+Metal1 with nothing else on its net, and the same wire joined to a driver's
+output only through Metal2. The copy marks both gates in every Metal1 to
+TopMetal2 rule (ratio 333 against 200), and the kit's own deck marks only
+the first.
+
+Not run
+-------
+
+The density rules, for the reasons given in the run record "Fill for the
+kit's density rules". The stricter antenna deck is not part of the flow or
+of CI.
