@@ -106,7 +106,7 @@ where a diode or a driver joins it on that layer or below. It was run on
 each revision's routed GDS (``klayout -b -r``, one thread, 21 and 24
 minutes). Neither GDS has a marker in any antenna rule.
 
-The copy was first run on a small layout written by
+The copy was also run on a small layout written by
 ``tests/cases/antenna_driver_on_metal2.py``: a buffer input on 60 um2 of
 Metal1 with nothing else on its net, and the same wire joined to a driver's
 output only through Metal2. The copy marks both gates in every Metal1 to
