@@ -373,7 +373,8 @@ files below.
    * - File
      - Contents
    * - ``bulbul_hr.gds``
-     - the layout, merged with the kit's cells and SRAMs
+     - the layout, merged with the kit's cells and SRAMs, with filler cells
+       and no metal fill
    * - ``bulbul_hr.lef``
      - the abstract, with the L on OVERLAP and as obstruction on Metal1 to
        TopMetal1
@@ -397,6 +398,16 @@ files below.
        register of mean arrival as its reference pin
    * - ``bulbul_hr.pins``
      - the pin order that the floorplan step wrote
+
+Density is judged at the chip, because the block alone cannot meet the
+kit's density rules: its Metal2 and Metal3 stay under 35% even when filled,
+TopMetal2 is the chip's, and the windows that reach into the notch count it
+as empty. For a chip that takes the block filled, ``make fill-gds`` and
+``make final-fill-gds`` write ``bulbul_hr_filled.gds`` beside each
+revision's final GDS, with Activ and Metal1 to TopMetal1 fill inside the L
+and 3 um from its edges, none over a cell on Activ and none over an SRAM
+on Metal1 to Metal4 (run record "Fill for the kit's density rules"). The
+parasitics and timing models leave that fill out.
 
 The kit's calibrated extraction rules are a nominal set. Its maximum and
 minimum rule sets, which come from another extractor, put the capacitance of
