@@ -64,8 +64,21 @@ jobs (``WHOLE_SIGNOFF_JOBS``), and CI's partial runs keep eight. The
 ``signoff`` recipe held the base's run and the recursive make of the final
 revision's run on one shell line, so that ``make -n signoff`` ran the base's
 whole sign-off run; it was started that way once in the kept build folder
-and stopped. The recursive make now stands on a line of its own. Neither
-change was taken through a whole run again.
+and stopped. The recursive make now stands on a line of its own.
+
+A clean clone of f284bdb, which has both changes, passed CI and then ran
+``make -j2 signoff`` in the same folder, with the specification's locked
+limits compared. It took 99 minutes for both revisions::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2817 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bulbul_hr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 2918 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bulbul_hr_final: 31 passed; not applicable: rebuilt, levels, faults
+
+Both runs' figures again equal those in ``runs/signoff.csv``.
 
 Base release tag
 ----------------
