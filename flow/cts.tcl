@@ -1,39 +1,9 @@
 source [file join [file dirname [info script]] settings.tcl]
+read_stage_two_corners place
 
-# slow and fast views, with func and shift timed together
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach macro $macros {
-    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
-}
-read_lef $tech_lef
-read_lef $cell_lef
-foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
-}
-foreach lib [concat $slow_libs $fast_libs] {
-    read_liberty $lib
-}
-read_db $build/place/$design.odb
+define_scenes
 
-set func_sdc $::env(FLOW_SDC)
-set shift_sdc $::env(SHIFT_SDC)
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
-define_scene func_slow -mode func -liberty $slow_libs
-define_scene func_fast -mode func -liberty $fast_libs
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-set_mode func
-
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_estimates
-set_repair_prices
+set_placement_estimates
 estimate_parasitics -placement
 
 # trees, with the kit's fanout limit of 8 at the leaves
@@ -203,38 +173,15 @@ puts "cts: [llength $branches] sram branches, $removed padding buffers taken out
 
 # port budgets now follow the tree
 set ::clock_tree_built 1
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
+read_sdc -mode func $::env(FLOW_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
 set_mode func
 estimate_parasitics -placement
 
-proc report_slack {label} {
-    foreach scene {func_slow func_fast shift_slow shift_fast} {
-        foreach side {max min} {
-            set worst [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
-            set failing [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
-                -group_path_count 100000 -endpoint_path_count 1]
-            set total 0.0
-            foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
-            puts [format "%s: %s %s worst %.3f ns, total %.3f ns, %d failing endpoints" $label $scene \
-                [dict get {max setup min hold} $side] [get_property [lindex $worst 0] slack] $total [llength $failing]]
-        }
-    }
-}
-
 # arrival of the active edge at each clock pin, early and late averaged, per clock, sink kind and corner
 proc report_arrivals {label} {
-    set block [ord::get_db_block]
     foreach clock {clk_pix clk_fab} {
-        set sinks [dict create registers {} srams {}]
-        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-            set master [[$block findInst [get_full_name [$pin instance]]] getMaster]
-            if {[$master isBlock]} {
-                dict lappend sinks srams $pin
-            } elseif {![string match *lgcp* [$master getName]]} {
-                dict lappend sinks registers $pin
-            }
-        }
+        set sinks [clock_sinks $clock]
         foreach scene {func_slow func_fast} {
             dict for {kind pins} $sinks {
                 if {![llength $pins]} { continue }

@@ -1,28 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
-
-# slow and fast views, with func and shift timed together
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach macro $macros {
-    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
-}
-read_lef $tech_lef
-read_lef $cell_lef
-foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
-}
-foreach lib [concat $slow_libs $fast_libs] {
-    read_liberty $lib
-}
-read_db $build/clock_eco/$design.odb
+read_stage_two_corners clock_eco
 
 set ::clock_tree_built 1
-read_sdc -mode func $::env(FLOW_SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
-define_scene func_slow -mode func -liberty $slow_libs
-define_scene func_fast -mode func -liberty $fast_libs
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-set_mode func
+define_scenes
 set_dont_use $dont_use_cells
 
 set scenes {func_slow func_fast shift_slow shift_fast}

@@ -4,15 +4,7 @@ read_stage pdn
 read_sdc $::env(FLOW_SDC)
 
 # wire estimates from the kit's layer values
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_estimates
-set_repair_prices
+set_placement_estimates
 
 # The SRAMs' read data leaves 0.9 ns after a clock-to-output of up to 5.45 ns,
 # so the registers that take it are held in the pin channel of their pair.

@@ -33,6 +33,36 @@ proc read_stage {stage} {
     read_db $::build/$stage/$::design.odb
 }
 
+# fast views, for the stages that time both corners
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $macros {
+    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# a stage's database with the slow and the fast views
+proc read_stage_two_corners {stage} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach macro $::macros {
+        read_lef $::kit/sg13g2_sram/lef/$macro.lef
+    }
+    foreach lib [concat $::slow_libs $::fast_libs] {
+        read_liberty $lib
+    }
+    read_db $::build/$stage/$::design.odb
+}
+
+# func and shift, each timed at the slow and the fast corner, func current
+proc define_scenes {} {
+    read_sdc -mode func $::env(FLOW_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    define_scene func_slow -mode func -liberty $::slow_libs
+    define_scene func_fast -mode func -liberty $::fast_libs
+    define_scene shift_slow -mode shift -liberty $::slow_libs
+    define_scene shift_fast -mode shift -liberty $::fast_libs
+    set_mode func
+}
+
 proc save_stage {} {
     write_db $::stage_dir/$::design.odb
     write_def $::stage_dir/$::design.def
@@ -117,6 +147,49 @@ proc set_repair_prices {} {
 }
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
     source $::env(FLOW_HOOKS)
+}
+
+# the wire estimates, cells and layers of placement and the clock tree stage
+proc set_placement_estimates {} {
+    set_wire_rc -signal -layers {Metal2 Metal3}
+    set_wire_rc -clock -layers {Metal4 Metal5}
+    set_dont_use $::dont_use_cells
+    set_routing_layers -signal $::signal_layers
+    foreach {layer adjustment} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_estimates
+    set_repair_prices
+}
+
+# worst and total slack and count of failing endpoints, by scene and direction
+proc report_slack {label} {
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        foreach side {max min} {
+            set worst [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
+            set failing [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1]
+            set total 0.0
+            foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
+            puts [format "%s: %s %s worst %.3f ns, total %.3f ns, %d failing endpoints" $label $scene \
+                [dict get {max setup min hold} $side] [get_property [lindex $worst 0] slack] $total [llength $failing]]
+        }
+    }
+}
+
+# a clock's rising-edge sinks, registers and SRAMs apart, clock gates left out
+proc clock_sinks {clock} {
+    set block [ord::get_db_block]
+    set sinks [dict create registers {} srams {}]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set master [[$block findInst [get_full_name [$pin instance]]] getMaster]
+        if {[$master isBlock]} {
+            dict lappend sinks srams $pin
+        } elseif {![string match *lgcp* [$master getName]]} {
+            dict lappend sinks registers $pin
+        }
+    }
+    return $sinks
 }
 
 # Scan chains are stitched by location in stripes. In the final revision,

@@ -140,15 +140,7 @@ if {$corner eq "slow"} {
 
 # insertion delay: the rising edge at each clock pin, early and late averaged
 foreach clock {clk_pix clk_fab} {
-    set sinks [dict create registers {} srams {}]
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set master [[$block findInst [get_full_name [$pin instance]]] getMaster]
-        if {[$master isBlock]} {
-            dict lappend sinks srams $pin
-        } elseif {![string match *lgcp* [$master getName]]} {
-            dict lappend sinks registers $pin
-        }
-    }
+    set sinks [clock_sinks $clock]
     dict for {kind pins} $sinks {
         if {![llength $pins]} { continue }
         set times {}
