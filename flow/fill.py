@@ -178,4 +178,6 @@ if __name__ == "__main__":
     layout = db.Layout()
     layout.read(sys.argv[1])
     add_fill(layout, sys.argv[2], os.environ["MACROS"].split(), int(os.environ.get("PNR_THREADS", "1")))
-    layout.write(sys.argv[3])
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(sys.argv[3], save_options)

@@ -51,7 +51,10 @@ def merge():
     missing = sorted(abstracts - drawn)
     if missing:
         sys.exit("gds: no layout for " + ", ".join(missing))
-    layout.write(gds_file)
+    # no dates in the stream, so that the same layout gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(gds_file, save_options)
     print("gds: %d cells drawn from the kit, top cell %s" % (len(drawn), top.name))
 
 
