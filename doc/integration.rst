@@ -374,7 +374,8 @@ files below.
      - Contents
    * - ``bulbul_hr.gds``
      - the layout, merged with the kit's cells and SRAMs, with filler cells
-       and no metal fill
+       and no metal fill, written without dates, so that a rebuild of the
+       same layout gives the same checksum
    * - ``bulbul_hr.lef``
      - the abstract, with the L on OVERLAP and as obstruction on Metal1 to
        TopMetal1

@@ -407,6 +407,14 @@ channels"), and on the routed netlist of 452b17d, whose fill cells, antenna
 diodes and jumpers the checker sets aside. Only the checker's exit status 0
 counts as a pass.
 
+Sign-off's own ``rtl`` check of the final netlist against the RTL settles
+most compare points by proof and the rest by 20,000 random cycles, which it
+allows: 8 of 62,211 in the base and 62 of 65,409 in the final revision, all
+bits of the match unit's difference sums, in the whole runs from the clean
+clone of 4bf03ec (run record "Sign-off from clean checkouts"). The project's
+proof above leaves no point to simulation; its checker accepted the
+certificate of each revision's routed netlist in CI on that clone.
+
 Scan shift
 ----------
 

@@ -517,6 +517,25 @@ decided something.
      - 19,797, route as in trial 24
      - 0
      - 1.946, sign-off's cell area
+   * - base, whole sign-off run with --record from a clean clone
+     - 4bf03ec
+     - sign-off, extracted
+     - 0.444 (func slow)
+     - 0.00
+     - 0.102 (fast)
+     - 2,257
+     - 0
+     - 1.699
+   * - final revision, whole sign-off run with --record from a clean
+       clone
+     - 4bf03ec
+     - sign-off, extracted
+     - 0.116 (func slow, recovery)
+     - 0.00
+     - 0.051 (fast)
+     - 19,797, route as in trial 24
+     - 0
+     - 1.946, sign-off's cell area
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:

@@ -80,6 +80,48 @@ limits compared. It took 99 minutes for both revisions::
 
 Both runs' figures again equal those in ``runs/signoff.csv``.
 
+Record written from a clean checkout
+------------------------------------
+
+The record in ``runs/signoff.csv`` had been written by whole runs on the
+kept build folders of 3774d64 and e5c0202. It was written again from a
+clean clone of 4bf03ec, which reads the stages' views and scenes through
+shared procedures and writes the GDS without dates. The clone first passed
+CI with an empty HOME in 881 s, and then ran ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` in the same folder, with the specification's
+locked limits compared, in 93 minutes for both revisions::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 298 s
+    PASS  drc          3 of 3 items passed, 2740 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bulbul_hr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  frozen       6 of 6 items passed, 318 s
+    PASS  drc          3 of 3 items passed, 2654 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS bulbul_hr_final: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The rewritten ``runs/signoff.csv`` is byte for byte the committed one, so
+the clone's working tree stayed clean. The base's placed and final DEFs and
+netlist and the final revision's ECO-stage and final DEFs and netlist have
+the checksums of the kept build folder. The GDS of each revision has the
+same checksum in the clone and in the kept folder rebuilt at 4bf03ec
+(base ``ff17df12…``, final revision ``c8c94987…``). ``make handoff
+handoff-final`` in the kept folder wrote every view other than the GDS byte
+for byte as before; the GDS differed from the earlier one in its dates
+only.
+
+Sign-off's ``rtl`` check, which compares the final netlist with the
+RTL, settles all but 8 of 62,211 compare points of the base and all but 62
+of 65,409 of the final revision by proof, and those, bits of the match
+unit's difference sums (``u_match.sad``, ``u_match.chroma_sad``), by 20,000
+random cycles, which the check allows. The project's own equivalence proof
+of the routed netlists, run by CI in the same clone, ended for each revision
+in an equivalence whose certificate its checker accepted, in the functional
+mode with the SRAMs compared at their pins, with no point left to random
+cycles.
+
 Base release tag
 ----------------
 
