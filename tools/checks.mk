@@ -61,9 +61,11 @@ $(XCHECK_DIR)/$(notdir $(XCHECK_PATCHED)): $(XCHECK_PATCHED) $(XCHECK_PATCH)
 	patch -s -o - $(XCHECK_PATCHED) $(XCHECK_PATCH) > $@
 endif
 
-xcheck: $(XCHECK_RTL) tests/reset_xcheck_tb.sv tests/sg13g2_slgcp_1.sv
+CELL_STAND_INS := tests/sg13g2_slgcp_1.sv tests/sg13g2_tiehi.sv tests/sg13g2_tielo.sv
+
+xcheck: $(XCHECK_RTL) tests/reset_xcheck_tb.sv $(CELL_STAND_INS)
 	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(XCHECK_RTL) tests/sg13g2_slgcp_1.sv $(CHECK_SRAM_MODELS) tests/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	printf '%s\n' $(XCHECK_RTL) $(CELL_STAND_INS) $(CHECK_SRAM_MODELS) tests/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	$(SIM) sim -f $(XCHECK_DIR)/files.f -D FUNCTIONAL --timescale 1ns/1ps --top reset_xcheck_tb --seed $(XCHECK_SEED) \
 		2>&1 | tee $(XCHECK_DIR)/xcheck.log
 
