@@ -2,12 +2,14 @@
 
 # final revision sources: a copy of the frozen RTL, model and testbench with eco/*.patch applied
 FINAL_SRC ?= build/bulbul_hr_final/src
-ECO_PATCHES := eco/rtl.patch $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
+# The final revision's own patches, by name, so that a patch of the metal revision
+# in eco/metal/ never reaches it.
+ECO_PATCHES := eco/rtl.patch eco/tests.patch
 ECO_BASE_FILES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
 ECO_STAMP := $(FINAL_SRC)/patched.sha256
 
 FINAL_RTL_FILES := $(FINAL_SRC)/rtl/hr_pkg.sv \
-	$(filter-out $(FINAL_SRC)/rtl/hr_pkg.sv,$(addprefix $(FINAL_SRC)/,$(sort $(wildcard rtl/*.sv))))
+	$(filter-out $(FINAL_SRC)/rtl/hr_pkg.sv,$(addprefix $(FINAL_SRC)/,$(sort $(wildcard rtl/*.sv) rtl/tie_cell.sv)))
 
 eco-src: $(ECO_STAMP)
 
@@ -28,3 +30,29 @@ $(ECO_STAMP): $(FINAL_SRC)/inputs.sha256
 			|| { echo "$$patch does not apply cleanly to the frozen sources"; exit 1; }; \
 	done
 	find $(FINAL_SRC)/rtl $(FINAL_SRC)/model $(FINAL_SRC)/tb -type f | sort | xargs sha256sum > $@
+
+# metal revision sources: a copy of the final revision's patched sources with eco/metal/*.patch applied
+METAL_SRC ?= build/bulbul_hr_metal/src
+METAL_PATCHES := eco/metal/rtl.patch $(filter-out eco/metal/rtl.patch,$(sort $(wildcard eco/metal/*.patch)))
+METAL_STAMP := $(METAL_SRC)/patched.sha256
+METAL_RTL_FILES := $(patsubst $(FINAL_SRC)/%,$(METAL_SRC)/%,$(FINAL_RTL_FILES))
+
+.PHONY: metal-src
+
+metal-src: $(METAL_STAMP)
+
+$(METAL_RTL_FILES): $(METAL_STAMP) ;
+
+$(METAL_SRC)/inputs.sha256: $(ECO_STAMP) FORCE
+	@$(call update_stamp,$(ECO_STAMP) $(METAL_PATCHES) eco/eco.mk,$(METAL_PATCHES))
+
+$(METAL_STAMP): $(METAL_SRC)/inputs.sha256
+	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/model $(METAL_SRC)/tb
+	mkdir -p $(METAL_SRC)
+	cp -r $(FINAL_SRC)/rtl $(FINAL_SRC)/model $(FINAL_SRC)/tb $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -d $(METAL_SRC) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- < $$patch \
+			|| { echo "$$patch does not apply cleanly to the final revision's sources"; exit 1; }; \
+	done
+	find $(METAL_SRC)/rtl $(METAL_SRC)/model $(METAL_SRC)/tb -type f | sort | xargs sha256sum > $@

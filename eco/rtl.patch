@@ -143,16 +143,28 @@
      height: 11'd1080,
 --- a/rtl/hr_regs.sv
 +++ b/rtl/hr_regs.sv
-@@ -23,7 +23,7 @@
+@@ -23,7 +23,19 @@
    input  counters_t   counters
  );
  
 -  localparam logic [31:0] ID_VALUE = 32'h4842_0100;
 +  localparam logic [31:0] ID_VALUE = 32'h4842_0101;
++
++  // The revision byte comes from tie cells that are kept through the flow,
++  // so that a change in metal alone can give a new revision its own ID.
++  logic [7:0] id_revision;
++
++  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : id_bit
++    tie_cell #(
++      .VALUE (ID_VALUE[bit_index])
++    ) u_tie (
++      .level (id_revision[bit_index])
++    );
++  end
  
    // word addresses
    localparam logic [9:0] WORD_ID     = 10'h000;
-@@ -54,6 +54,7 @@
+@@ -54,6 +66,7 @@
    logic write_phase;
    logic write_height;
    logic write_weight;
@@ -160,7 +172,13 @@
    logic write_status;
  
    // address phase
-@@ -77,7 +78,7 @@
+@@ -72,12 +85,12 @@
+   always_comb begin
+     read_value = 32'd0;
+     case (word)
+-      WORD_ID:     read_value = ID_VALUE;
++      WORD_ID:     read_value = {ID_VALUE[31:8], id_revision};
+       WORD_CTRL:   read_value = {31'd0, staging.enable};
        WORD_PHASE:  read_value = {24'd0, staging.phase};
        WORD_HEIGHT: read_value = {21'd0, staging.height};
        WORD_WEIGHT: read_value = {20'd0, staging.bonus, staging.shift, staging.base};
@@ -169,7 +187,7 @@
        WORD_COMMIT: read_value = {31'd0, busy_seen};
        WORD_STATUS: read_value = {29'd0, cancelled_flag, pixel_reset_flag, pix_in_reset};
        WORD_COUNT0: read_value = {counters.dropped, counters.framing};
-@@ -97,6 +98,7 @@
+@@ -97,6 +110,7 @@
        write_phase <= 1'b0;
        write_height <= 1'b0;
        write_weight <= 1'b0;
@@ -177,7 +195,7 @@
        write_status <= 1'b0;
        commit <= 1'b0;
      end else begin
-@@ -107,6 +109,7 @@
+@@ -107,6 +121,7 @@
        write_phase <= write_accepted & (word == WORD_PHASE);
        write_height <= write_accepted & (word == WORD_HEIGHT);
        write_weight <= write_accepted & (word == WORD_WEIGHT);
@@ -185,7 +203,7 @@
        write_status <= write_accepted & (word == WORD_STATUS);
        commit <= write_accepted & (word == WORD_COMMIT);
      end
-@@ -131,6 +134,9 @@
+@@ -131,6 +146,9 @@
          staging.shift <= ahb_wdata[7:4];
          staging.bonus <= ahb_wdata[11:8];
        end
@@ -195,3 +213,25 @@
      end
    end
  
+--- /dev/null
++++ b/rtl/tie_cell.sv
+@@ -0,0 +1,19 @@
++module tie_cell #(
++  parameter logic VALUE = 1'b0
++) (
++  output logic level
++);
++
++  if (VALUE) begin : g_tie
++    (* dont_touch = "true" *)
++    sg13g2_tiehi u_cell (
++      .L_HI (level)
++    );
++  end else begin : g_tie
++    (* dont_touch = "true" *)
++    sg13g2_tielo u_cell (
++      .L_LO (level)
++    );
++  end
++
++endmodule
