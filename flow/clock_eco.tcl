@@ -190,6 +190,79 @@ proc has_room {free driver cell} {
     return 0
 }
 
+# The place {x y orient} nearest to the leaf's registers, within the reach of
+# the driver, where a stretch of a row takes the cell, or nothing. The
+# stretch is shortened, so that the next cell does not count on the same
+# room.
+proc take_room {free_name driver cell net} {
+    upvar $free_name free
+    set dbu [$::block getDbUnitsPerMicron]
+    set reach [expr {$::clock_eco_reach * $dbu}]
+    set site [expr {round($::site_width * $dbu)}]
+    set width [[[ord::get_db] findMaster $cell] getWidth]
+    lassign [$driver getLocation] dx dy
+
+    # centre of the leaf's registers
+    set sx 0
+    set sy 0
+    set loads 0
+    foreach iterm [[$::block findNet $net] getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+        incr loads
+    }
+    set tx [expr {$sx / $loads - $width / 2}]
+    set ty [expr {$sy / $loads}]
+
+    set best {}
+    dict for {y stretches} $free {
+        set rest [expr {$reach - abs($y - $dy)}]
+        if {$rest < $width} { continue }
+        set row [dict get $::row_starts $y]
+        set index 0
+        foreach stretch $stretches {
+            lassign $stretch x0 x1
+            set low [expr {max($x0, $dx - $rest)}]
+            set low [expr {[lindex $row 0] + (($low - [lindex $row 0] + $site - 1) / $site) * $site}]
+            set high [expr {min($x1, $dx + $rest) - $width}]
+            if {$high >= $low} {
+                set x [expr {min(max($tx, $low), $high)}]
+                set x [expr {[lindex $row 0] + (($x - [lindex $row 0]) / $site) * $site}]
+                if {$x < $low} { incr x $site }
+                set cost [expr {abs($x - $tx) + abs($y - $ty)}]
+                if {$x <= $high && (![llength $best] || $cost < [lindex $best 0])} {
+                    set best [list $cost $x $y $index [lindex $row 1]]
+                }
+            }
+            incr index
+        }
+    }
+    if {![llength $best]} { return {} }
+    lassign $best cost x y index orient
+    lassign [lindex [dict get $free $y] $index] x0 x1
+    dict set free $y [lreplace [dict get $free $y] $index $index \
+        {*}[expr {$x > $x0 ? [list [list $x0 $x]] : {}}] \
+        {*}[expr {$x1 > $x + $width ? [list [list [expr {$x + $width}] $x1]] : {}}]]
+    return [list $x $y $orient]
+}
+
+# half perimeter of the box round a leaf's registers, in um
+proc leaf_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [[$::block findNet $net] getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}
+}
+
 # worst slew at the leaf's loads
 proc leaf_slew {net} {
     set slews {}
@@ -249,8 +322,12 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
         # the fastest delay cell whose delay covers the lateness, if the
         # leaf has room for it before the clock's latest register
         set late [expr {$need - $first}]
+        set cells $clock_eco_cells
+        if {[leaf_span $net] > $clock_eco_span} {
+            set cells [lrange $clock_eco_cells 0 1]
+        }
         set cell {}
-        dict for {master delay} $clock_eco_cells {
+        dict for {master delay} $cells {
             if {$delay >= $late} {
                 set cell $master
                 break
@@ -281,14 +358,32 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
         }
     }
     set free [free_rows]
+    set row_starts [dict create]
+    foreach row [$block getRows] {
+        dict set row_starts [[$row getBBox] yMin] [list [[$row getBBox] xMin] [$row getOrient]]
+    }
     global_route -start_incremental
     set inserted {}
     foreach {net cell need latest} $early {
         set driver [leaf_driver $net]
-        if {[has_room $free $driver $cell]} {
+        # The base's cells are placed by the legalizer, as when it was
+        # signed off. In the final revision's fuller rows two cells took the
+        # same room and one went 43 um from its driver, so each cell there
+        # takes a place of its own.
+        if {$revision eq "final"} {
+            set place [take_room free $driver $cell $net]
+        } else {
+            set place [expr {[has_room $free $driver $cell] ? "legalizer" : ""}]
+        }
+        if {[llength $place]} {
             insert_buffer -buffer_cell $cell -net [get_nets $net] \
                 -buffer_name clock_delay_${round}_ -net_name clock_delay_${round}_
             set buffer [leaf_driver $net]
+            if {$place ne "legalizer"} {
+                lassign $place x y orient
+                $buffer setOrient $orient
+                $buffer setLocation $x $y
+            }
             dict set inserted [$buffer getName] [$driver getName]
             puts "clock_eco: $net gets [$buffer getName], $cell"
             destroy_wire $net
@@ -326,7 +421,37 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
     global_connect
     extract round_$round
 
-    # the delayed leaves' clock slew on the new routes
+    # The delayed leaves' clock slew on the new routes. In the final revision
+    # a delay cell whose leaf ends over the limit becomes the buffer of the
+    # same width in its place, and its nets are routed again once.
+    set swapped {}
+    foreach {net cell need latest} $early {
+        set slew [leaf_slew $net]
+        set delay_cell [leaf_driver $net]
+        if {$slew > $clock_eco_slew && $revision eq "final" && [$delay_cell getName] in [dict keys $inserted]
+                && [[$delay_cell getMaster] getName] ne [lindex $clock_eco_cells 0]} {
+            puts [format "clock_eco: %s has a clock slew of %.3f ns, %s is made %s" $net $slew \
+                [$delay_cell getName] [lindex $clock_eco_cells 0]]
+            lappend swapped $net $delay_cell
+        }
+    }
+    if {[llength $swapped]} {
+        global_route -start_incremental
+        foreach {net delay_cell} $swapped {
+            replace_cell [get_cells [$delay_cell getName]] [get_lib_cells [lindex $clock_eco_cells 0]]
+            foreach iterm [$delay_cell getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                    destroy_wire [[$iterm getNet] getName]
+                }
+            }
+        }
+        global_route -end_incremental
+        set_thread_count $::env(ROUTE_THREADS)
+        detailed_route -output_drc $stage_dir/clock_eco_drc.rpt -top_routing_layer Metal5 -verbose 0
+        set_thread_count $::env(PNR_THREADS)
+        global_connect
+        extract round_${round}_swapped
+    }
     foreach {net cell need latest} $early {
         set slew [leaf_slew $net]
         if {$slew > $clock_eco_slew} {

@@ -210,12 +210,19 @@ report_slack tree
 # write-data wires in the channels, which then reach the SRAM inputs above
 # their 0.6 ns slew limit, so slew is repaired after it, hold is padded once
 # more without downsizing, and the slew of those few cells is repaired last.
+# The final revision's setup repair sizes first and buffers after. In one
+# layout of release 1.2 a single repair sized its way from -1.489 ns to
+# -0.158 ns, its buffering then read -13.3 ns, and the whole repair was taken
+# back (run record "Release 1.2: spare islands").
+if {$revision eq "final"} {
+    repair_timing -setup -skip_pin_swap -skip_buffering
+}
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 repair_design -slew_margin 20
 repair_timing -hold -hold_margin 0.1 -skip_size_down
 repair_design
-detailed_placement
+detailed_placement {*}$legalize_limit
 check_placement -verbose
 
 report_arrivals repaired

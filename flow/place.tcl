@@ -47,6 +47,10 @@ foreach lower $macros {
 }
 puts "place: $held registers held in $channels pin channels"
 
+if {$revision eq "final"} {
+    source [file join [file dirname [info script]] spare_sites.tcl]
+}
+
 # global placement
 global_placement -timing_driven -density $place_density -random_seed 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -59,14 +63,33 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# The final revision's islands go on their sites, and its cells are
+# legalised before the repair. Global placement leaves some cells over the
+# SRAMs, and the legaliser takes each to the nearest free row, above or below
+# the SRAM, so that a repair on the global placement's positions sizes drivers
+# for nets that the legaliser then draws out across an SRAM (run record
+# "Release 1.2: spare islands").
+if {$revision eq "final"} {
+    source [file join [file dirname [info script]] spares.tcl]
+    detailed_placement {*}$legalize_limit
+}
+
 # buffers at the ports, then repair of slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# The final revision's ID bits come from tie cells that a metal change can
+# rewire, so they stay as synthesis wrote them.
+if {$revision eq "final"} {
+    foreach inst [$block getInsts] {
+        if {[string match u_regs.id_bit*.u_tie.g_tie.u_cell [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
 repair_design
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
-
-detailed_placement
+detailed_placement {*}$legalize_limit
 check_placement -verbose
 
 save_stage

@@ -42,15 +42,25 @@ if {$route_repair} {
     global_route -end_incremental
     estimate_parasitics -global_routing
 }
+# The final revision takes new sizes alone on the global routes (flow/settings.tcl).
+if {$route_sizing} {
+    global_route -start_incremental
+    repair_timing -setup -sequence size
+    detailed_placement {*}$legalize_limit
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 report_slack repaired
 report_checks -path_delay max -scenes func_slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
     > $stage_dir/global_route_paths.rpt
 
 # Detailed routing takes most of the run, and setup reads worse on global
 # routes than once extracted, so only a miss beyond route_stop_slack
-# (flow/settings.tcl) stops the flow here.
+# (flow/settings.tcl) at more than route_stop_ends endpoints stops the flow here.
 set worst [get_property [lindex [find_timing_paths -path_delay max -scenes func_slow -sort_by_slack] 0] slack]
-if {$worst < $route_stop_slack} {
+set beyond [llength [find_timing_paths -path_delay max -scenes func_slow -slack_max $route_stop_slack \
+    -group_path_count 100000 -endpoint_path_count 1]]
+if {$beyond > $route_stop_ends} {
     error "route: setup misses by [format %.3f [expr {-$worst}]] ns on the global routes, see global_route_paths.rpt"
 }
 

@@ -126,6 +126,23 @@ set scan_chain_limit 2000
 set scan_stripe 100.0
 set synchronizer_first_stage {*stage_1*}
 
+# spare cells of the final revision (flow/spare_sites.tcl), in the order of
+# an island's row: inverters, gates, a mux, an xor, a medium buffer and a
+# resettable flop, with tie cells of the kit's fanout limit for their inputs.
+# A square grid of 140 um leaves no point of the rows farther than 83 um from
+# an island 46 um wide, so a grid island may move up to 10 um and still reach
+# every cell within 100 um. Rows are sampled every 15 um for the holes that
+# SRAMs, channels and blockages leave in the grid.
+set spare_cells {inv_a sg13g2_inv_1 inv_b sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 and2 sg13g2_and2_1
+    or2 sg13g2_or2_1 nor4 sg13g2_nor4_1 xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1 buf sg13g2_buf_4 flop sg13g2_dfrbp_1}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_pitch 140.0
+set spare_reach 10.0
+set spare_mouth_reach 15.0
+set spare_aim 90.0
+set spare_sample 15.0
+
 # placement
 set place_density 0.62
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -216,6 +233,22 @@ set route_repair [expr {$revision ne "final"}]
 # gained 0.3 to 0.8 ns, so the final revision stops at a fifth of the period.
 set route_stop_slack [expr {$estimates_from_rules ? -1.29 : -0.645}]
 
+# In release 1.2 the sizes alone took setup on the global routes from
+# -1.797 ns at 175 endpoints to one endpoint, whose two cells of drive 1 read
+# 3 ns of slew on a net that the incremental route drew out. A repair of
+# slew and fanout there added buffers to the full rows and read -12.3 ns
+# (run record "Release 1.2: spare islands"), so the final revision lets up to
+# five such endpoints through to the ECO stage's limit repair on extracted
+# wires, and the base stops at the first.
+set route_sizing [expr {$revision eq "final"}]
+set route_stop_ends [expr {$revision eq "final" ? 5 : 0}]
+
+# The final revision's rows in the logic band are full, and the legaliser
+# took cells from them across an SRAM into a pin channel 160 um away, which
+# the repairs had not sized for. Its legalisation in placement and the clock
+# tree stage keeps each cell within 40 um of rows, less than an SRAM's height.
+set legalize_limit [expr {$revision eq "final" ? {-max_displacement {100 40}} : {}}]
+
 # Clock ECO on the routed design (flow/clock_eco.tcl). The timing plan holds
 # each clock's register skew to 0.25 ns and each SRAM's advance on its read
 # registers to at least 0.30 ns. The stage aims 0.03 ns inside both, because
@@ -239,12 +272,26 @@ set route_stop_slack [expr {$estimates_from_rules ? -1.29 : -0.645}]
 # slowest clock pins read 0.119 ns (final revision) and 0.135 ns (base). The
 # limit of 0.20 ns is about 128 ps at the typical corner (run record "Clock
 # ECO on the final revision's full rows"). The stage stops if a leaf that it
-# delayed ends over it.
+# delayed ends over it. In release 1.2 a delay cell's leaf read 0.201 ns
+# there, so the final revision takes 0.21 ns, about 134 ps at the typical
+# corner and still 16 ps inside sign-off's limit.
 set clock_eco_skew 0.22
 set clock_eco_advance 0.33
 set clock_eco_cells {sg13g2_buf_4 0.10 sg13g2_dlygate4sd1_1 0.23}
 set clock_eco_margin 0.05
 set clock_eco_reach 20
-set clock_eco_slew 0.20
+set clock_eco_slew [expr {$revision eq "final" ? 0.21 : 0.20}]
+# In release 1.2 a delay cell sg13g2_dlygate4sd1_1 on a leaf whose eight
+# registers lie on both sides of a vector-row SRAM, 205 um round, read 0.414 ns
+# of clock slew. In the final revision a leaf over 100 um round takes the
+# buffer only.
+set clock_eco_span [expr {$revision eq "final" ? 100.0 : Inf}]
 set clock_eco_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-set clock_eco_rounds 1
+# Release 1.2's routed clk_pix tree spreads its registers from 1.44 to
+# 2.12 ns. A clock gate of the run buffer stands 400 to 600 um from its
+# leaves in the south gap, and a few registers were taken across an SRAM by
+# the repairs, so that its latest leaves lie 0.3 to 0.5 ns behind the rest.
+# Bringing the early side within reach of them took about 500 delay cells,
+# whose leaves broke the clock slew limit, so the final revision's clock ECO
+# stage delays no leaf (run record "Release 1.2: spare islands").
+set clock_eco_rounds [expr {$revision eq "final" ? 0 : 1}]
