@@ -78,9 +78,30 @@ if {$spef_file ne ""} {
     if {[catch {read_spef $spef_file} message]} {
         give_up "$spef_file: $message"
     }
-    with_output_to_variable text {report_parasitic_annotation}
-    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    # Outputs that drive nothing, such as those of spare cells, have nothing
+    # to annotate.
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
         give_up "no count of unannotated drivers after reading $spef_file"
+    }
+    set unannotated 0
+    set open_outputs 0
+    set listing 0
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {[string match "Found * unannotated drivers." $name]} { set listing 1; continue }
+        if {[string match "Found *" $name]} { set listing 0; continue }
+        if {!$listing || $name eq ""} { continue }
+        set iterm [[ord::get_db_block] findITerm $name]
+        if {$iterm ne "NULL" && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] == 1
+                && ![llength [[$iterm getNet] getBTerms]])} {
+            incr open_outputs
+        } else {
+            incr unannotated
+        }
+    }
+    if {$open_outputs + $unannotated != $listed} {
+        give_up "$listed unannotated drivers reported, $open_outputs open outputs and $unannotated others read"
     }
     if {$unannotated} {
         give_up "$spef_file leaves $unannotated drivers without parasitics"

@@ -7,6 +7,9 @@ set chain_count 16
 set chain_length 2000
 set top_signal_layer Metal5
 set macro_orientations {R0 MX}
+set spare_kinds {inv_a inv_b nand2 nor2 and2 or2 nor4 mux2 xor2 buf flop tie_a tie_b tie_c}
+set island_reach 100.0
+set listed_cells 20
 
 set failures 0
 
@@ -117,16 +120,30 @@ set core_notch [list [expr {$corner_x - $margin_x}] [expr {$corner_y - $margin_y
 set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0) - [overlap $core $core_notch]}]
 
 # instances
+# A spare is named spare_NNN_KIND, and its island is every instance that shares spare_NNN_.
 set macros {}
 set cell_area 0.0
+set spare_area 0.0
 set cells {}
+set islands {}
+set misnamed {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set name [$inst getName]
+    set spare [regexp {^spare_([0-9]{3})_(\w+)$} $name -> island kind]
+    if {[string match spare_* $name] && !($spare && $kind in $spare_kinds)} {
+        lappend misnamed $name
+    }
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {[$master getType] eq "CORE"} {
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set cell_area [expr {$cell_area + $area}]
         lappend cells $inst
+        if {$spare} {
+            set spare_area [expr {$spare_area + $area}]
+            dict lappend islands $island $inst
+        }
     } elseif {[$master isCore]} {
         lappend cells $inst
     }
@@ -142,10 +159,15 @@ foreach inst $macros {
     set macro_area [expr {$macro_area + [overlap $footprint $core] - [overlap $footprint $core_notch]}]
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set spare_text ""
+if {$revision eq "final"} {
+    set spare_text [format ", spares included (%.1f%% without the %.0f um2 of spares)" \
+        [expr {100.0 * ($cell_area - $spare_area) / ($core_area - $macro_area)}] [expr {$spare_area / $microns / $microns}]]
+}
 verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.1f%% (%s revision %.0f%% +/- %.0f): %.0f um2 of cells in %.0f um2 of L-shaped core less %.0f um2 of SRAM" \
+    [format "%.1f%% (%s revision %.0f%% +/- %.0f): %.0f um2 of cells in %.0f um2 of L-shaped core less %.0f um2 of SRAM%s" \
     $utilization $revision $utilization_target $utilization_tolerance [expr {$cell_area / $microns / $microns}] \
-    [expr {$core_area / $microns / $microns}] [expr {$macro_area / $microns / $microns}]]
+    [expr {$core_area / $microns / $microns}] [expr {$macro_area / $microns / $microns}] $spare_text]
 
 # keep-outs
 set halo [expr {round($macro_halo * $microns)}]
@@ -180,6 +202,154 @@ foreach row [$block getRows] {
 }
 verdict keep-outs [expr {![llength $intruders] && !$rows_in_notch}] \
     "[llength $intruders] cells in the notch or within $macro_halo um of an SRAM, $rows_in_notch rows in the notch[examples $intruders]"
+
+# spare islands of the final revision
+if {$revision eq "final"} {
+    set incomplete {}
+    set boxes {}
+    dict for {island members} $islands {
+        set kinds {}
+        set island_box {}
+        foreach inst $members {
+            regexp {^spare_[0-9]{3}_(\w+)$} [$inst getName] -> kind
+            lappend kinds $kind
+            if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+                lappend incomplete "spare_${island} unplaced"
+                continue
+            }
+            lassign [box [$inst getBBox]] x0 y0 x1 y1
+            if {![llength $island_box]} {
+                set island_box [list $x0 $y0 $x1 $y1]
+            }
+            lassign $island_box bx0 by0 bx1 by1
+            set island_box [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
+        }
+        set missing [lmap kind $spare_kinds { expr {$kind in $kinds ? [continue] : $kind} }]
+        if {[llength $missing]} {
+            lappend incomplete "spare_${island} lacks [join $missing {, }]"
+        }
+        if {[llength $island_box]} {
+            dict set boxes $island $island_box
+        }
+    }
+    foreach name $misnamed {
+        lappend incomplete "$name misnamed"
+    }
+    set text "no spare islands (instances named spare_NNN_KIND)"
+    if {[dict size $islands]} {
+        set text [format "%d islands of %d kinds, %d faults, %.0f um2 of spares%s" [dict size $islands] [llength $spare_kinds] \
+            [llength $incomplete] [expr {$spare_area / $microns / $microns}] [examples $incomplete]]
+    }
+    verdict islands [expr {[dict size $islands] > 0 && ![llength $incomplete]}] $text
+
+    # pin channels, each between a mirrored SRAM and the upright one that faces it above
+    set channels {}
+    foreach lower $macros {
+        if {[$lower getOrient] ne "MX"} {
+            continue
+        }
+        lassign [box [$lower getBBox]] x0 y0 x1 y1
+        set upper ""
+        foreach other $macros {
+            set other_y0 [[$other getBBox] yMin]
+            if {[$other getOrient] eq "R0" && [[$other getBBox] xMin] == $x0 && $other_y0 > $y1
+                && ($upper eq "" || $other_y0 < [[$upper getBBox] yMin])} {
+                set upper $other
+            }
+        }
+        if {$upper ne ""} {
+            lappend channels "[$lower getName] / [$upper getName]" [list $x0 $y1 $x1 [[$upper getBBox] yMin]]
+        }
+    }
+
+    # Islands are binned by the reach, so that a cell looks only at the islands whose box widened by the reach
+    # covers its bin. A cell that finds none within reach there is measured against every island.
+    set bin_size [expr {$island_reach * $microns}]
+    set bins {}
+    dict for {island island_box} $boxes {
+        lassign $island_box x0 y0 x1 y1
+        for {set column [expr {int(floor($x0 / $bin_size)) - 1}]} {$column <= int(floor($x1 / $bin_size)) + 1} {incr column} {
+            for {set row [expr {int(floor($y0 / $bin_size)) - 1}]} {$row <= int(floor($y1 / $bin_size)) + 1} {incr row} {
+                dict lappend bins "$column $row" $island_box
+            }
+        }
+    }
+
+    proc distance {x y boxes} {
+        set nearest Inf
+        foreach island_box $boxes {
+            lassign $island_box x0 y0 x1 y1
+            set dx [expr {max($x0 - $x, $x - $x1, 0)}]
+            set dy [expr {max($y0 - $y, $y - $y1, 0)}]
+            set nearest [expr {min($nearest, hypot($dx, $dy))}]
+        }
+        return $nearest
+    }
+
+    set measured 0
+    set worst 0.0
+    set worst_band 0.0
+    set far {}
+    set all_boxes [dict values $boxes]
+    foreach inst [expr {[llength $all_boxes] ? $cells : {}}] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER" || [regexp {^spare_[0-9]{3}_} [$inst getName]]} {
+            continue
+        }
+        lassign [box [$inst getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2.0}]
+        set y [expr {($y0 + $y1) / 2.0}]
+        set bin "[expr {int(floor($x / $bin_size))}] [expr {int(floor($y / $bin_size))}]"
+        set nearest [expr {[dict exists $bins $bin] ? [distance $x $y [dict get $bins $bin]] : Inf}]
+        if {$nearest > $bin_size} {
+            set nearest [distance $x $y $all_boxes]
+        }
+        set nearest [um $nearest]
+        incr measured
+        set where band
+        foreach {channel channel_box} $channels {
+            lassign $channel_box cx0 cy0 cx1 cy1
+            if {$x >= $cx0 && $x <= $cx1 && $y >= $cy0 && $y <= $cy1} {
+                set where $channel
+                break
+            }
+        }
+        set worst [expr {max($worst, $nearest)}]
+        if {$where eq "band"} {
+            set worst_band [expr {max($worst_band, $nearest)}]
+        }
+        if {$nearest > $island_reach} {
+            lappend far [list [$inst getName] $nearest $where [um $x] [um $y]]
+        }
+    }
+    set far [lsort -real -decreasing -index 1 $far]
+    set band_far [lsearch -all -inline -exact -index 2 $far band]
+    set channel_far [lsearch -all -inline -not -exact -index 2 $far band]
+    set text "no placed island to measure against"
+    if {$measured} {
+        set text [format "%d cells against %d islands, worst %.1f um outside the pin channels and %.1f um in all, %d beyond %.0f um (%d outside the channels, %d in %d channels)" \
+            $measured [dict size $boxes] $worst_band $worst [llength $far] $island_reach [llength $band_far] \
+            [llength $channel_far] [llength [lsort -unique [lmap cell $channel_far { lindex $cell 2 }]]]]
+    }
+    verdict spare-reach [expr {$measured > 0 && ![llength $band_far]}] $text
+    foreach cell [lrange $band_far 0 [expr {$listed_cells - 1}]] {
+        lassign $cell name nearest where x y
+        puts [format "%19s%8.1f um  %s at (%.1f, %.1f), outside the channels" "" $nearest $name $x $y]
+    }
+    if {[llength $band_far] > $listed_cells} {
+        puts [format "%19s%d more outside the channels" "" [expr {[llength $band_far] - $listed_cells}]]
+    }
+    foreach cell [lrange $channel_far 0 [expr {$listed_cells - 1}]] {
+        lassign $cell name nearest where
+        puts [format "%19s%8.1f um  %s in the channel of %s" "" $nearest $name $where]
+    }
+    foreach {channel channel_box} $channels {
+        set inside [lsearch -all -inline -exact -index 2 $channel_far $channel]
+        if {[llength $inside]} {
+            puts [format "%19s%d cells beyond %.0f um in the channel of %s, worst %.1f um (%s)" "" [llength $inside] $island_reach \
+                $channel [lindex $inside 0 1] [lindex $inside 0 0]]
+        }
+    }
+}
 
 # pin sides
 # clk_pix and rst_pix_n enter on the notch's west edge within a quarter of its length from the inner corner.
