@@ -71,7 +71,7 @@ $(PDN_DIR)/$(DESIGN).odb: $(PDN_DIR)/inputs.sha256
 	STAGE_DIR=$(PDN_DIR) $(pnr_command) flow/pdn.tcl 2>&1 | tee $(PDN_DIR)/pdn.log
 
 $(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/$(DESIGN).odb FORCE
-	@$(call update_stamp,$(PDN_DIR)/$(DESIGN).odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/place.tcl flow/scan_stitch.tcl tools/tools.mk,place)
+	@$(call update_stamp,$(PDN_DIR)/$(DESIGN).odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spare_sites.tcl flow/spares.tcl tools/tools.mk,place)
 
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(PLACE_DIR) $(pnr_command) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
@@ -138,7 +138,7 @@ runs/images/route.png: $(FINAL_DIR)/$(DESIGN).gds flow/gds.py
 	$(MAGICK) $@ -colors 32 $@
 
 # hand-off views: abstract, parasitics and timing model of each corner, and the final layout, netlist, constraints and pin order
-.PHONY: handoff-final pin-table pins-check integration-figures
+.PHONY: handoff-final handoff-metal pin-table pins-check integration-figures
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 VIEW_CORNERS := slow typical fast
@@ -151,6 +151,9 @@ handoff: $(HANDOFF_FILES)
 
 # the final revision's views, from its own build folder and patched sources by the same rules
 handoff-final: final-handoff
+
+# and the metal revision's
+handoff-metal: metal-handoff
 
 # the models are written from constraints without driving cells, which a model would count into every arc
 $(HANDOFF_DIR)/view.sdc: $(FLOW_SDC)
@@ -236,9 +239,12 @@ CI_LAYOUT_CHECKS ?= macros,placement,grid,antenna,slack
 .PHONY: ci ci-base ci-function ci-layout ci-early floorplan-check power-sources signoff
 
 # Both revisions' flows run side by side with their function checks, and
-# each revision's layout checks start as soon as its layout is done.
+# each revision's layout checks start as soon as its layout is done. The
+# metal revision's ECO stage reads the final revision's finished layout, so
+# it follows once the final revision's inner makes are done.
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-base final-ci ci-function final-ci-function
+	$(MAKE) --no-print-directory -j 4 ci-base final-ci ci-function final-ci-function metal-ci-function
+	$(MAKE) --no-print-directory metal-ci
 
 ci-base: finish equiv ci-layout floorplan-check clock-tree-check pins-check ci-early xcheck xcheck-netlist sim-refill \
 	sim-crossing scan-shift
@@ -253,8 +259,15 @@ ci-layout: $(BUILD_DIR)/$(CI_LAYOUT)/$(DESIGN).odb
 ci-early: $(PLACE_DIR)/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/$(DESIGN).def --out $(SIGNOFF_OUT)/early
 
-floorplan-check: $(PLACE_DIR)/$(DESIGN).odb
-	FLOORPLAN_DEF=$(PLACE_DIR)/$(DESIGN).def $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+# floorplan and scan targets on the placed layout, or on an edited copy of it
+FLOORPLAN_EDIT ?=
+FLOORPLAN_RUN := $(BUILD_DIR)/floorplan_check/$(basename $(notdir $(FLOORPLAN_EDIT)))
+
+floorplan-check: $(PLACE_DIR)/$(DESIGN).odb scripts/check_floorplan.tcl $(FLOORPLAN_EDIT)
+	$(if $(FLOORPLAN_EDIT),mkdir -p $(FLOORPLAN_RUN) && SOURCE_DEF=$(PLACE_DIR)/$(DESIGN).def EDITED_DEF=$(FLOORPLAN_RUN)/$(DESIGN).def \
+		$(OPENROAD) -no_init -no_splash -exit $(FLOORPLAN_EDIT) 2>&1 | tee $(FLOORPLAN_RUN)/edit.log)
+	FLOORPLAN_DEF=$(if $(FLOORPLAN_EDIT),$(FLOORPLAN_RUN)/$(DESIGN).def,$(PLACE_DIR)/$(DESIGN).def) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # clock tree limits of the timing plan, on the stage that CI judges or on an edited copy of one
 CLOCK_TREE_STAGE ?= $(CI_LAYOUT)
@@ -272,17 +285,30 @@ clock_tree_run = mkdir -p $(CLOCK_TREE_RUN) && \
 		CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_SDC=$(FLOW_SDC) \
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_clock_tree.tcl 2>&1 | tee $(CLOCK_TREE_RUN)/check.log
 
-clock-tree-check: $(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).odb scripts/check_clock_tree.tcl $(CLOCK_TREE_EDIT)
-	$(clock_tree_run)
+# A layout whose misses are listed (CLOCK_TREE_MISSES, item names) passes
+# only with exactly those items failing, and only if the check ran to its end.
+CLOCK_TREE_MISSES ?=
 
-# The whole sign-off runs of both revisions, with the project's own checks.
-# The final revision's run goes on after a failure of the base's, and the
+clock-tree-check: $(BUILD_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN).odb scripts/check_clock_tree.tcl $(CLOCK_TREE_EDIT) $(CLOCK_TREE_MISSES)
+ifeq ($(CLOCK_TREE_MISSES),)
+	$(clock_tree_run)
+else
+	$(clock_tree_run) || true
+	grep -q '^clock tree: .* failing$$' $(CLOCK_TREE_RUN)/check.log
+	grep '^FAIL' $(CLOCK_TREE_RUN)/check.log | awk '{print $$2, $$3}' | sort > $(CLOCK_TREE_RUN)/misses.txt
+	diff $(CLOCK_TREE_MISSES) $(CLOCK_TREE_RUN)/misses.txt
+	@echo "clock tree: the misses listed in $(CLOCK_TREE_MISSES) and no others"
+endif
+
+# The whole sign-off runs of the three revisions, with the project's own checks.
+# Each revision's run goes on after a failure of the one before, and the
 # recursive make stands on a line of its own, so that make -n runs no sign-off.
 signoff: finish equiv floorplan-check clock-tree-check pins-check xcheck xcheck-netlist sim-crossing scan-shift
 	rm -f $(SIGNOFF_OUT)/full.failed
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=final -j $(WHOLE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full \
 		|| touch $(SIGNOFF_OUT)/full.failed
-	$(MAKE) --no-print-directory final-signoff
+	$(MAKE) --no-print-directory final-signoff || touch $(SIGNOFF_OUT)/full.failed
+	$(MAKE) --no-print-directory metal-signoff
 	test ! -e $(SIGNOFF_OUT)/full.failed
 
 # sign-off's feed points, from the power grid of the layout

@@ -344,7 +344,8 @@ with its snapshot of them and returns to the reset values at a pixel reset.
      - ID
      - RO
      - 0x4842_0100
-     - block identifier and revision (0x00 base, 0x01 final in bits 7:0)
+     - block identifier and revision in bits 7:0 (0x00 base, 0x01 final,
+       0x02 metal)
    * - 0x004
      - CTRL
      - RW
@@ -737,3 +738,24 @@ With CSCALE 0 the chroma term is 0 and ``score_k = sad_k``. The final
 revision then gives the same output pixels as the base for every input,
 at reset and whenever CSCALE is 0, and differs from the base only in ID bits
 7:0 and in the CSCALE register itself.
+
+Metal revision
+--------------
+
+The metal revision is the final revision changed in metal only. It adds one
+condition to the pass-through rule of Pass-through and processing: a frame is
+processed only when its settings have ENABLE at 1 and PHASE other than 0. At
+PHASE 0 the interpolated frame is the previous frame, so every pixel of such a
+frame passes through. The pixels keep the latency of 32 cycles, and
+``px_sof`` and ``px_eol`` are the beat's flags as before.
+
+PHASE 0 is taken from the same snapshot as ENABLE, so it takes effect exactly
+at the ``sof`` of the frame whose settings hold it, like every other setting.
+No pixel of the frame before that ``sof`` sees it, whether or not it is still
+in the pipeline, and the first pixel of the next frame whose settings hold a
+non-zero PHASE is processed again. With ENABLE at 0 every pixel passes
+through, whatever PHASE is.
+
+ID bits 7:0 read 0x02 in the metal revision, so ID reads 0x4842_0102.
+Everything else is as in the final revision: CSCALE, the counters, the status
+bits, the reset values and the latency.

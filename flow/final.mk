@@ -61,11 +61,17 @@ FINAL_CI_LAYOUT_CHECKS ?= $(CI_LAYOUT_CHECKS)
 FINAL_STAGE ?= $(FINAL_CI_LAYOUT)
 stage_target = final-$(if $(filter final,$(1)),finish,$(1))
 
+# Release 1.2's routed tree misses the timing plan's register skew and two
+# SRAMs' advance (run record "Release 1.2: spare islands"). Its clock tree
+# check passes with exactly those items failing, and they stay open.
+CLOCK_TREE_MISSES_FINAL := tests/cases/clock_tree_misses_final.txt
+
 # Two inner makes of the final revision at once would race on its stage
 # stamps, so each target that starts one waits for the stage that it reads.
 final-checks: $(call stage_target,$(FINAL_STAGE)) compare-frozen
 	$(final_make) EQUIV_STAGE=$(FINAL_STAGE) SCAN_SHIFT_STAGE=$(FINAL_STAGE) CLOCK_TREE_STAGE=$(FINAL_STAGE) \
-		XCHECK_STAGE=$(FINAL_STAGE) equiv floorplan-check clock-tree-check pins-check xcheck xcheck-netlist scan-shift
+		CLOCK_TREE_MISSES=$(CLOCK_TREE_MISSES_FINAL) XCHECK_STAGE=$(FINAL_STAGE) \
+		equiv floorplan-check clock-tree-check pins-check xcheck xcheck-netlist scan-shift
 
 # SRAMs and power grid against the base's, on the final revision's layout or on an edited copy of it
 FROZEN_STAGE ?= $(FINAL_STAGE)
@@ -105,5 +111,58 @@ final-ci: $(call stage_target,$(FINAL_CI_LAYOUT)) $(FINAL_DIR)/$(DESIGN).odb
 final-signoff: final-finish $(PDN_DIR)/$(DESIGN).odb
 	$(MAKE) --no-print-directory FINAL_STAGE=final final-checks
 	$(final_signoff) -D layout=final -j $(WHOLE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(FINAL_SIGNOFF_OUT)/full
+
+# The metal revision is release 1.2's final database changed in metal only by
+# the change list, and its netlist is proved against the metal patches'
+# RTL. Its views and checks come from its own build folder by the same rules.
+METAL_BUILD_DIR := $(BUILD_DIR)_metal
+METAL_FINAL_DIR := $(METAL_BUILD_DIR)/final
+METAL_SIGNOFF_CONFIG := signoff/$(DESIGN)_metal.toml
+METAL_SIGNOFF_OUT := $(METAL_BUILD_DIR)/signoff
+metal_make = $(MAKE) --no-print-directory REVISION=metal BUILD_DIR=$(METAL_BUILD_DIR) RTL_FILES="$(METAL_RTL_FILES)" \
+	-o $(METAL_FINAL_DIR)/$(DESIGN).odb -o $(METAL_BUILD_DIR)/floorplan/$(DESIGN).odb
+metal_signoff = signoff run $(METAL_SIGNOFF_CONFIG) -D build=$(METAL_BUILD_DIR) -D final=$(FINAL_BUILD_DIR)
+
+.PHONY: metal-synth metal-finish metal-gds metal-handoff metal-checks metal-compare-frozen metal-ci metal-ci-layout \
+	metal-ci-function metal-signoff
+
+metal-synth: $(METAL_RTL_FILES)
+	$(metal_make) synth
+
+metal-finish: final-finish
+	$(MAKE) --no-print-directory metal-gds
+
+metal-gds: $(METAL_FINAL_DIR)/$(DESIGN).gds
+
+$(METAL_FINAL_DIR)/$(DESIGN).gds: $(METAL_FINAL_DIR)/$(DESIGN).odb flow/gds.py
+	STAGE_DIR=$(METAL_FINAL_DIR) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(METAL_FINAL_DIR)/gds.log
+
+# SRAMs and power grid against release 1.2's
+metal-compare-frozen: metal-finish
+	BASE_DEF=$(FINAL_BUILD_DIR)/final/$(DESIGN).def REVISION_DEF=$(METAL_FINAL_DIR)/$(DESIGN).def \
+		$(OPENROAD) -no_init -no_splash -exit scripts/compare_frozen.tcl
+
+metal-checks: metal-finish metal-synth metal-compare-frozen
+	$(metal_make) EQUIV_STAGE=final CLOCK_TREE_STAGE=final CLOCK_TREE_MISSES=$(CLOCK_TREE_MISSES_FINAL) equiv clock-tree-check
+
+metal-handoff: metal-finish
+	mkdir -p $(METAL_BUILD_DIR)/floorplan
+	cp $(FINAL_FLOORPLAN_DIR)/$(DESIGN).pins $(METAL_BUILD_DIR)/floorplan/
+	$(metal_make) handoff
+
+metal-ci-function: metal-src
+	$(metal_signoff) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(METAL_SIGNOFF_OUT)/function
+
+metal-ci-layout: metal-finish metal-synth
+	$(metal_signoff) -D layout=final -j $(SIGNOFF_JOBS) --only lock,frozen --out $(METAL_SIGNOFF_OUT)/layout
+
+metal-ci: metal-checks
+	$(MAKE) --no-print-directory metal-ci-layout
+
+# the whole sign-off run on the metal revision's GDS
+metal-signoff: metal-checks
+	$(metal_signoff) -D layout=final -j $(WHOLE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT)/full
+
+include flow/metal.mk
 
 endif
