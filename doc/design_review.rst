@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and reported only the faults that they
 could show with a failing case. Rows 1 to 9 come from that review, rows 10
-to 15 from a second review of the corrected plan, and rows from 16 on from a
-review of the routed design. The plan was fixed for each
+to 15 from a second review of the corrected plan, rows 16 to 25 from a
+review of the routed design, and rows 26 to 29 from a review of the plan for
+the metal-only ECO, which numbered them 10 to 13. The plan was fixed for each
 of them. A row whose test or run does not pass yet is marked as still open.
 
 The reviewers recomputed and found sound the SRAM areas, the read-path margin
@@ -302,3 +303,49 @@ the registered ports and the scan chain capacity. These figures are derived in
        kit's limits in the block alone.
      - run records "The kit's extra DRC rules" and "Fill for the kit's
        density rules"
+   * - 26
+     - A metal patch would also reach the final revision. Its sources applied
+       every ``eco/*.patch``, so a metal patch there would either stop the
+       final revision's build or rebuild release 1.2 with the metal change,
+       which its own proofs would then accept.
+     - high
+     - The final revision names its two patches in ``eco/eco.mk``. The metal
+       patches live in ``eco/metal/`` and apply to a copy of the final
+       revision's patched sources in the metal revision's build folder.
+     - the final revision's DEFs and netlist rebuilt byte for byte after the
+       metal patches were committed (run record "Release 1.3: the metal
+       revision"); CI builds both
+   * - 27
+     - An incremental route of the changed nets moves neighbouring wires and
+       clock trunks, and a ``[frozen]`` table that keeps only TopMetal1
+       would not notice.
+     - high
+     - The ECO stage routes the changed nets in a session of their own with
+       every other net held as special wiring and splices their wiring into
+       the patched DEF, which is compared line by line with the start.
+       ``[frozen]`` keeps the base layers, the clock tree and Metal1 to
+       TopMetal1 with their vias, except the change list's 18 nets.
+     - sign-off's ``frozen`` check on the metal revision, the splice's own
+       comparison and its failing case ``tests/cases/metal_other_net_moved.sed``,
+       and the clock tree check on the metal revision's final stage
+   * - 28
+     - The island grid did not give the stated reach: a square grid of pitch
+       p leaves points p/√2 from its nodes, and islands over the logic band
+       alone leave channel and south-gap cells 400 to 500 um from a spare.
+     - medium
+     - A pitch of 140 um with the island's own width gives 82.6 um at most
+       (:doc:`plan`, section Spare cells and the metal revision), with
+       islands at the channel mouths and at the strips' edges. Cells deep
+       in a pin channel that stay farther are listed.
+     - ``make floorplan-check`` on the final revision (items ``islands`` and
+       ``spare-reach``), and its failing case
+       ``tests/cases/spare_island_removed.tcl``
+   * - 29
+     - A kept spare flip-flop stops the tree builder.
+     - medium
+     - Only the spare gates and ties are kept. The flip-flops are left free
+       and created after global placement, after the scan swap, so they stay
+       on no chain.
+     - release 1.2's clock tree stage, the scan chain count of the
+       floorplan check (16 chains), and sign-off's structure and equivalence
+       checks in its whole run

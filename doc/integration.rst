@@ -320,35 +320,96 @@ Revisions
 
 The base revision ships first. The final revision adds a chroma term to each
 candidate's score, with its scale in the CSCALE register, which the base
-reserves and reads as zero (:doc:`interface`, section Final revision). For
-the chip the two differ only in the items below.
+reserves and reads as zero (:doc:`interface`, section Final revision). Its
+release 1.2 carries spare cells for fixes in metal alone, and the metal
+revision (release 1.3) is such a fix: a frame at PHASE 0 passes through
+(:doc:`interface`, section Metal revision). For the chip the three differ
+only in the items below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 25 25 25
 
    * - Item
      - Base
-     - Final
+     - Final (release 1.2)
+     - Metal (release 1.3)
    * - ID register
      - 0x4842_0100
      - 0x4842_0101
+     - 0x4842_0102
    * - CSCALE at 0x014
      - reads 0, writes are ignored
      - read and write, reset value 0
+     - as the final revision
+   * - a frame with ENABLE at 1 and PHASE at 0
+     - processed
+     - processed
+     - passes through, with the same latency and flags
    * - netlist, parasitics and timing models
      - its own
-     - its own, about 8% more logic on the match path
+     - its own, about 8% more logic on the match path, and 137 islands of
+       spare cells
+     - release 1.2's, with 18 nets changed
    * - outline, abstract, pins and pin order, SRAM placement, power grid
      - as in this page
      - identical to the base
+     - identical to the base
+   * - cells and their places, base layers
+     - its own
+     - its own
+     - identical to release 1.2
    * - pixel latency, port budgets, clocks, resets, scan ports and modes
      - as in this page
+     - identical to the base
      - identical to the base
    * - scan chains
      - 16, chained by location, longest 1,236 flops
      - 16 on the same ports, the flops behind one clock gate chained
        together, longest 1,307 flops
+     - as release 1.2
+
+Spare cells
+-----------
+
+Release 1.2 holds 137 islands, each one row of 14 cells, 46.56 um wide and
+named ``spare_NNN_KIND`` (NNN numbered from south to north and west to
+east):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Kind
+     - Cell
+     - Inputs tied to
+   * - ``inv_a``, ``inv_b``
+     - ``sg13g2_inv_1``
+     - ``spare_NNN_low_a``
+   * - ``nand2``, ``nor2``, ``and2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``
+     - ``spare_NNN_low_a``
+   * - ``or2``, ``nor4``, ``xor2``
+     - ``sg13g2_or2_1``, ``sg13g2_nor4_1``, ``sg13g2_xor2_1``
+     - ``spare_NNN_low_b``
+   * - ``mux2``, ``buf``, ``flop``
+     - ``sg13g2_mux2_1``, ``sg13g2_buf_4``, ``sg13g2_dfrbp_1``
+     - ``spare_NNN_low_c``
+   * - ``tie_a``, ``tie_b``, ``tie_c``
+     - ``sg13g2_tielo``
+     - drive the nets above
+
+Outputs are open, and the flip-flop's clock, data and reset are tied low.
+The gates and ties are kept from the flow's repairs, and the flip-flop is on
+no scan chain. The islands stand on a 140 um grid over the rows outside the
+pin channels, one inside each channel mouth, and more at the edges of the
+strips, so that every cell outside the pin channels lies within 87.8 um of
+an island in a straight line. 5,183 cells in the eleven pin channels lie
+farther than 100 um from any island, up to 728 um in the west column's
+channels, and ``make REVISION=final ... floorplan-check`` lists them by
+channel. The spares take 24,112 um2, and the final revision's utilization
+is 64.5% with them (63.7% without). ID bits 7:0 come from one kept tie cell
+each (``u_regs.id_bit[N].u_tie.g_tie.u_cell``).
 
 With CSCALE at 0 the final revision gives the base's output pixels. The
 figures above are the base's. The final revision's, written by ``make
@@ -362,9 +423,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the base revision to
-``build/bulbul_hr/handoff/``, and ``make handoff-final`` writes those of the
-final revision to ``build/bulbul_hr_final/handoff/``. Each folder holds the
-files below.
+``build/bulbul_hr/handoff/``, ``make handoff-final`` writes those of the
+final revision to ``build/bulbul_hr_final/handoff/`` and ``make
+handoff-metal`` those of the metal revision to
+``build/bulbul_hr_metal/handoff/``. Each folder holds the files below.
 
 .. list-table::
    :header-rows: 1

@@ -833,6 +833,56 @@ and the score stage, which only delays the sum in the base, scales the
 chroma sum by CSCALE and adds it. CSCALE loads as the first pixel of a frame
 enters the second stage.
 
+Spare cells and the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 of the final revision carries islands of spare cells, so that a
+later fix can be made in metal alone, and the metal revision (release 1.3)
+is one such fix (:doc:`interface`, section Metal revision).
+
+An island is one row of 14 cells, 46.56 um wide: two inverters, a NAND2, a
+NOR2, an AND2, an OR2, a NOR4, an XOR2, a MUX2, a BUF4 and a resettable
+flip-flop without scan, and three tie-low cells. The gates take 22 inputs
+and the flip-flop three (data, clock and reset), and the kit's fanout limit
+of 8 gives three ties. These are the gates that small fixes need, and the
+NOR4 and NAND2 also make a test of a byte against zero, as the metal
+revision does. The gates and ties are kept from repair and removal. The
+flip-flop is left free, because a kept flip-flop stops the tree builder, and
+nothing in the flow removes an unloaded cell.
+
+The islands stand on a square grid over the rows outside the pin channels.
+With pitch p and an island of width w, the farthest point of a grid cell
+lies at √(((p − w)/2)² + ((p − h)/2)²)
+from the island, where h = 3.78 um is the row height. At p = 140 um this is
+82.6 um, so a grid island may move up to 10 um to the nearest free span and
+still reach every cell within 100 um in a straight line. Grid points that
+fall on an SRAM, a pin channel, the notch or a blockage leave holes at the
+edges of the strips, and an island is added near every point of the rows
+that is still farther than 90 um from one, the farthest first. One more
+island stands inside each channel mouth that opens on rows. Cells deep in a
+pin channel stay farther than 100 um, and the floorplan check lists them.
+
+The sites are chosen from the floorplan alone and reserved by placement
+blockages before global placement, so that the logic spreads round them.
+The islands are created on them after global placement and the scan stitch,
+so the spare flip-flops stay on no scan chain. The logic band's rows are
+full, and islands put on the emptiest rows after global placement made the
+legalizer move cells across SRAMs into the pin channels (run record
+"Release 1.2: spare islands"). 137 islands hold 24,112 um2, and the
+floorplan check reads 64.5% utilization with them and 63.7% without.
+
+ID bits 7:0 come from one kept tie cell each, behind the ``tie_cell``
+wrapper, so that a metal revision can give itself a new ID by rewiring them.
+
+The metal revision takes release 1.2's final database and changes only its
+wiring, by a change list in ``eco/metal/``. The list is derived from the
+metal revision's synthesized netlist. The changed nets are routed in a
+session of their own from the DEF, with every other net held as special
+wiring, and their wiring is spliced into the patched DEF, because the router
+moves neighbouring wires when it routes a few nets in the full design. No
+cell is added, removed, moved or resized.
+
+
 Timing
 ------
 

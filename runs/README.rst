@@ -537,6 +537,25 @@ decided something.
      - 0
      - 1.946, sign-off's cell area
 
+   * - final revision, release 1.2 with spare islands, flow
+     - 8882331
+     - ECO stage, flow's extraction
+     - 0.149 (func slow)
+     - 0.00
+     - 0.022 (fast)
+     - 21,206
+     - 0
+     - 1.976, sign-off's cell area
+   * - final revision, release 1.2, whole sign-off run with --record
+     - 8882331
+     - sign-off, extracted
+     - -0.014 (func slow, one endpoint)
+     - -0.01
+     - 0.010 (fast)
+     - 21,206
+     - 0
+     - 1.976, sign-off's cell area
+
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:
 
@@ -566,6 +585,8 @@ and DRC is the router's count after detailed routing. Records:
 - :doc:`extra_rules`
 - :doc:`base_final_settings`
 - :doc:`signoff_clean_checkout`
+- :doc:`release_1_2`
+- :doc:`release_1_3`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.
