@@ -979,6 +979,35 @@ on the base's floorplan").
 The rows, tracks and placement blockages are read from the base's floorplan
 DEF and are not compared afterwards.
 
+Metal revision
+--------------
+
+The metal revision's model and testbench come from ``eco/metal/tests.patch``,
+applied after the final revision's. The model processes a frame only with
+ENABLE at 1 and PHASE other than 0, and expects ID bits 7:0 to read 0x02 in
+every run. The run ``phasezero`` sends ten frames of 16 lines with every
+pixel flagged as occluded: PHASE 64, 0 and 32 back to back with each COMMIT
+at line 10 of the frame before, so that the 31 pixels in flight at each
+``sof`` keep their own frame's setting; PHASE 0, 8 and 0 with COMMITs 1, 3
+and 5 columns before the ``sof``, where every pixel of a frame must follow
+one setting; PHASE 16, 0 and 2 after blanking, whose first pixels must show
+the new setting; and ENABLE 0 with PHASE 160. It checks that the planned
+frames are resident and that processing would have changed their pixels, and
+fails with a line beginning ``bench:`` if they are not. The run ``phases``
+now expects its PHASE 0 frame to pass through. All twelve runs check the
+latency of 32 cycles.
+
+With ``tests/cases/metal_phase_ignored.patch``, which takes the PHASE
+condition out of the metal RTL, ``phasezero`` and ``phases`` fail. No mutant
+of sign-off's mutants check fell in the new gate, so the mutant figures do
+not cover it. At the three COMMITs near a ``sof`` the design took the new
+setting; a COMMIT taken one frame later was not seen.
+
+The ECO stage's splice compares every line of the patched DEF outside the
+changed nets with release 1.2's final DEF, and fails on
+``tests/cases/metal_other_net_moved.sed``, which moves one wire of a net
+outside the change list (run record "Release 1.3: the metal revision").
+
 Known weaknesses
 ----------------
 

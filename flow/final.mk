@@ -17,7 +17,7 @@ final_make = $(MAKE) --no-print-directory REVISION=final BUILD_DIR=$(FINAL_BUILD
 	RTL_FILES="$(FINAL_RTL_FILES)" -o $(FINAL_FLOORPLAN)
 
 .PHONY: final-synth final-floorplan $(FINAL_STAGES) final-handoff final-fill-gds final-integration-figures final-checks compare-frozen \
-	final-ci final-ci-function final-ci-layout final-ci-early final-signoff final-rows-image
+	final-ci final-ci-function final-ci-layout final-ci-early final-signoff final-rows-image final-place-image
 
 final-synth: $(FINAL_RTL_FILES)
 	$(final_make) synth
@@ -53,6 +53,15 @@ runs/images/final_east_rows.png: $(FINAL_BUILD_DIR)/final/$(DESIGN).odb flow/ima
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_BUILD_DIR)/final/$(DESIGN).def IMAGE_AREA="2920 660 3122 960" IMAGE_FILE=$@ \
 		$(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(FINAL_BUILD_DIR)/final/rows_image.log
+	$(MAGICK) $@ -colors 32 $@
+
+# picture of release 1.2's placed design (run record "Release 1.2: spare islands")
+final-place-image: runs/images/release_1_2_place.png
+
+runs/images/release_1_2_place.png: $(FINAL_BUILD_DIR)/place/$(DESIGN).odb flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_BUILD_DIR)/place/$(DESIGN).def IMAGE_FILE=$@ \
+		$(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(FINAL_BUILD_DIR)/place/image.log
 	$(MAGICK) $@ -colors 32 $@
 
 # the project's own checks of the final revision on one stage, the routed one after the ECO in CI

@@ -188,6 +188,14 @@ floorplan to the GDS. Its flow figures, beside release 1.1's:
      - ``c8c94987…``
      - ``cf3ca9c2…``
 
+.. image:: images/release_1_2_place.png
+   :width: 480
+   :alt: release 1.2 placed, the band full and the pin channels sparse
+
+The placed design (``make final-place-image``): the logic band is full,
+and the pin channels hold little beside their read registers. The islands,
+one row of 46.56 um each, are too small to see at this scale.
+
 The floorplan check finds 137 islands of 14 kinds without faults, every
 cell outside the pin channels within 87.8 um of an island, and 5,183 cells
 in the eleven channels farther than 100 um (up to 728 um in the west
@@ -237,7 +245,7 @@ with three checks failing, and every other check passing:
             fail slew/func/typ_1p20V_25C: 539.95 ps (at most 150), u_out.ip_delay[9]$_DFF_P_/CLK; 39 of 19802 pins over
 
 Its figures, now in ``runs/signoff.csv``: setup -0.014 ns (func, slow
-corner), hold +0.010 ns, 1.976 mm2 of cells, 71,108 cells synthesized,
+corner), hold +0.010 ns (slow corner) and +0.058 ns (fast), 1.976 mm2 of cells, 71,108 cells synthesized,
 182.8 mW at the typical corner, and the kit's DRC with its extra rules and
 LVS clean, in 55 minutes.
 
@@ -246,6 +254,11 @@ placement left beside the gates' first places, at (1,150 to 1,220, 1,510)
 um. The tree stage moved the gates towards their registers, and the
 enable's nets now run 500 to 900 um. Sign-off reads 3.8 ns of slew already
 at the buffers' pins, where the flow reads 0.6 to 1.2 ns at the gates, so
-the flow's repairs leave them. The three items are in ``signoff/pending``,
+the flow's repairs leave them. In func mode the enable is held at 0, and
+the flow's slew on those constant nets did not follow their drivers: in the
+trial of the ECO stage above, the drivers made ``sg13g2_inv_16`` and
+``sg13g2_buf_16`` left the flow's reading at the gates exactly as it was,
+while sign-off reads 3.8 ns at the ``sg13g2_inv_1``'s own output, which is
+the driver's to mend. That trial was not signed off. The three items are in ``signoff/pending``,
 with the same rows for the metal revision, which keeps these cells, places
 and nets. Release 1.2 is not tagged.
