@@ -556,6 +556,17 @@ decided something.
      - 0
      - 1.976, sign-off's cell area
 
+   * - metal revision, release 1.3, whole sign-off run (stopped at 1,444 s)
+       and the rest of its checks alone
+     - aee1af8
+     - sign-off, extracted
+     - -0.014 (func slow, one endpoint, as release 1.2)
+     - -0.01
+     - hold items passed
+     - release 1.2's routes and 18 nets
+     - 0
+     - 1.976, release 1.2's cells
+
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:
 

@@ -200,7 +200,10 @@ The floorplan check finds 137 islands of 14 kinds without faults, every
 cell outside the pin channels within 87.8 um of an island, and 5,183 cells
 in the eleven channels farther than 100 um (up to 728 um in the west
 column's channels). With the island nearest the die's centre removed
-(``tests/cases/spare_island_removed.tcl``) its reach item fails.
+(``spare_081``, ``tests/cases/spare_island_removed.tcl``) its reach item
+fails::
+
+    FAIL  spare-reach  89225 cells against 136 islands, worst 119.4 um outside the pin channels and 728.0 um in all, 5352 beyond 100 um (169 outside the channels, 5183 in 11 channels)
 
 Clock tree
 ----------

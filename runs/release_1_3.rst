@@ -85,3 +85,44 @@ Checks
   condition taken out (``tests/cases/metal_phase_ignored.patch``) the runs
   ``phasezero`` and ``phases`` fail. No mutant fell in the new gate, so the
   mutant figures say nothing about it.
+
+Sign-off
+--------
+
+The whole run with ``--record`` (six jobs) stopped at 1,444 s, when the
+machine's memory ran out with a CI run of a clean clone beside it, and
+wrote no report or record. By then 25 checks had ended:
+
+::
+
+    PASS  frozen       18 of 18 items passed, 566 s
+    PASS  equiv        6 of 6 items passed, 335 s
+    PASS  bench        16 of 16 items passed, 97 s
+    OPEN  electrical   15 of 19 items passed, 483 s
+    OPEN  slack        41 of 42 items passed, 487 s
+    OPEN  clocks       11 of 13 items passed, 870 s
+    PASS  lvs          11 of 11 items passed, 1265 s
+    PASS  routing      6 of 6 items passed, 1369 s
+    PASS  gatesim      24 of 24 items passed, 1444 s
+
+with lock, design, size, structure, placement, crossings, antenna,
+parasitics, corners, grid, coverage, macros, exceptions, constrained, sdc
+and power passed too. The three open checks fail exactly release 1.2's
+items, which ``signoff/pending`` lists for both. The frozen check read the
+allowed changes on Metal1 to Metal5 and their vias only on the change
+list's nets (14 to 18 of them on each layer). The remaining checks were run
+alone (``--only rtl,ir,mutants,drc``, eight jobs):
+
+::
+
+    PASS  ir           2 of 2 items passed, 882 s
+    PASS  mutants      2 of 2 items passed, 889 s
+    PASS  rtl          7 of 7 items passed, 933 s
+
+The kit's DRC with its extra rules, started at the same time, was still
+running when this record was written, and its result is not reported
+here. Release 1.2's layout passed it, and the metal revision differs from
+it in the wiring of 18 nets.
+
+The metal revision is not signed off and not tagged, since release 1.2's
+three items stay open in it.
