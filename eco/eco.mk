@@ -3,8 +3,9 @@
 # final revision sources: a copy of the frozen RTL, model and testbench with eco/*.patch applied
 FINAL_SRC ?= build/bulbul_hr_final/src
 # The final revision's own patches, by name, so that a patch of the metal revision
-# in eco/metal/ never reaches it.
-ECO_PATCHES := eco/rtl.patch eco/tests.patch
+# in eco/metal/ never reaches it, then the capture mend that every revision takes.
+CAPTURE_PATCHES := eco/capture/rtl.patch $(wildcard eco/capture/tests.patch)
+ECO_PATCHES := eco/rtl.patch eco/tests.patch $(CAPTURE_PATCHES)
 ECO_BASE_FILES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
 ECO_STAMP := $(FINAL_SRC)/patched.sha256
 
@@ -56,3 +57,29 @@ $(METAL_STAMP): $(METAL_SRC)/inputs.sha256
 			|| { echo "$$patch does not apply cleanly to the final revision's sources"; exit 1; }; \
 	done
 	find $(METAL_SRC)/rtl $(METAL_SRC)/model $(METAL_SRC)/tb -type f | sort | xargs sha256sum > $@
+
+# base ECO sources: a copy of the frozen RTL, model and testbench with the capture patches applied
+BASE_ECO_SRC ?= build/bulbul_hr_base_eco/src
+BASE_ECO_STAMP := $(BASE_ECO_SRC)/patched.sha256
+BASE_ECO_RTL_FILES := $(BASE_ECO_SRC)/rtl/hr_pkg.sv \
+	$(filter-out $(BASE_ECO_SRC)/rtl/hr_pkg.sv,$(addprefix $(BASE_ECO_SRC)/,$(sort $(wildcard rtl/*.sv))))
+
+.PHONY: base-eco-src
+
+base-eco-src: $(BASE_ECO_STAMP)
+
+$(BASE_ECO_RTL_FILES): $(BASE_ECO_STAMP) ;
+
+$(BASE_ECO_SRC)/inputs.sha256: FORCE
+	@$(call update_stamp,$(ECO_BASE_FILES) $(CAPTURE_PATCHES) eco/eco.mk,$(CAPTURE_PATCHES))
+
+$(BASE_ECO_STAMP): $(BASE_ECO_SRC)/inputs.sha256
+	rm -rf $(BASE_ECO_SRC)/rtl $(BASE_ECO_SRC)/model $(BASE_ECO_SRC)/tb
+	mkdir -p $(BASE_ECO_SRC)
+	cp --parents $(ECO_BASE_FILES) $(BASE_ECO_SRC)/
+	for patch in $(CAPTURE_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -d $(BASE_ECO_SRC) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- < $$patch \
+			|| { echo "$$patch does not apply cleanly to the frozen sources"; exit 1; }; \
+	done
+	find $(BASE_ECO_SRC)/rtl $(BASE_ECO_SRC)/model $(BASE_ECO_SRC)/tb -type f | sort | xargs sha256sum > $@
