@@ -138,7 +138,7 @@ runs/images/route.png: $(FINAL_DIR)/$(DESIGN).gds flow/gds.py
 	$(MAGICK) $@ -colors 32 $@
 
 # hand-off views: abstract, parasitics and timing model of each corner, and the final layout, netlist, constraints and pin order
-.PHONY: handoff-final handoff-metal pin-table pins-check integration-figures
+.PHONY: handoff-final handoff-metal handoff-base-eco pin-table pins-check integration-figures
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 VIEW_CORNERS := slow typical fast
@@ -152,8 +152,10 @@ handoff: $(HANDOFF_FILES)
 # the final revision's views, from its own build folder and patched sources by the same rules
 handoff-final: final-handoff
 
-# and the metal revision's
+# and the metal revision's and the base ECO's
 handoff-metal: metal-handoff
+
+handoff-base-eco: base-eco-handoff
 
 # the models are written from constraints without driving cells, which a model would count into every arc
 $(HANDOFF_DIR)/view.sdc: $(FLOW_SDC)
@@ -243,8 +245,8 @@ CI_LAYOUT_CHECKS ?= macros,placement,grid,antenna,slack
 # metal revision's ECO stage reads the final revision's finished layout, so
 # it follows once the final revision's inner makes are done.
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-base final-ci ci-function final-ci-function metal-ci-function
-	$(MAKE) --no-print-directory metal-ci
+	$(MAKE) --no-print-directory -j 4 ci-base final-ci ci-function final-ci-function metal-ci-function base-eco-ci-function
+	$(MAKE) --no-print-directory -j 2 metal-ci base-eco-ci
 
 ci-base: finish equiv ci-layout floorplan-check clock-tree-check pins-check ci-early xcheck xcheck-netlist sim-refill \
 	sim-crossing scan-shift
@@ -300,13 +302,14 @@ else
 	@echo "clock tree: the misses listed in $(CLOCK_TREE_MISSES) and no others"
 endif
 
-# The whole sign-off runs of the three revisions, with the project's own checks.
+# The whole sign-off runs of the four layouts, with the project's own checks.
 # Each revision's run goes on after a failure of the one before, and the
 # recursive make stands on a line of its own, so that make -n runs no sign-off.
 signoff: finish equiv floorplan-check clock-tree-check pins-check xcheck xcheck-netlist sim-crossing scan-shift
 	rm -f $(SIGNOFF_OUT)/full.failed
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D layout=final -j $(WHOLE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full \
 		|| touch $(SIGNOFF_OUT)/full.failed
+	$(MAKE) --no-print-directory base-eco-signoff || touch $(SIGNOFF_OUT)/full.failed
 	$(MAKE) --no-print-directory final-signoff || touch $(SIGNOFF_OUT)/full.failed
 	$(MAKE) --no-print-directory metal-signoff
 	test ! -e $(SIGNOFF_OUT)/full.failed
@@ -319,3 +322,7 @@ power-sources: $(PDN_DIR)/$(DESIGN).odb scripts/power_sources.tcl
 # the final revision, which CI takes through its ECO stage
 FINAL_CI_LAYOUT ?= eco
 include flow/final.mk
+
+ifeq ($(REVISION),base)
+include flow/base_eco.mk
+endif

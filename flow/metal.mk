@@ -1,7 +1,9 @@
 .PHONY: metal
 
-# metal-only ECO on a routed final database, by a change list
+# ECO on a routed database by a change list, in metal alone unless METAL_CELLS
+# is 1, which lets the list place cells on fill cells
 METAL_CHANGES ?= eco/metal/changes.txt
+METAL_CELLS ?= 0
 METAL_START_DIR ?= $(BUILD_DIR)_final/final
 METAL_DIR ?= $(BUILD_DIR)_metal/final
 METAL_SPLICE_EDIT ?=
@@ -15,10 +17,10 @@ metal: $(METAL_DIR)/$(DESIGN).odb
 
 # change list applied, wiring of the changed nets removed
 $(METAL_PATCH_DIR)/inputs.sha256: $(METAL_START_DIR)/$(DESIGN).odb FORCE
-	@$(call update_stamp,$(METAL_START_DIR)/$(DESIGN).odb $(METAL_CHANGES) $(FLOW_SETTINGS) flow/metal_eco.tcl tools/tools.mk,metal eco)
+	@$(call update_stamp,$(METAL_START_DIR)/$(DESIGN).odb $(METAL_CHANGES) $(FLOW_SETTINGS) flow/metal_eco.tcl tools/tools.mk,metal eco $(METAL_CELLS))
 
 $(METAL_PATCH_DIR)/$(DESIGN).def: $(METAL_PATCH_DIR)/inputs.sha256
-	STAGE_DIR=$(METAL_PATCH_DIR) METAL_START_DIR=$(METAL_START_DIR) METAL_CHANGES=$(METAL_CHANGES) \
+	STAGE_DIR=$(METAL_PATCH_DIR) METAL_START_DIR=$(METAL_START_DIR) METAL_CHANGES=$(METAL_CHANGES) ECO_CELLS=$(METAL_CELLS) \
 		$(pnr_command) flow/metal_eco.tcl 2>&1 | tee $(METAL_PATCH_DIR)/metal_eco.log
 
 # changed nets routed in a session of their own, every other net held
@@ -37,13 +39,15 @@ METAL_PATCHED := $(if $(METAL_SPLICE_EDIT),$(METAL_SPLICE_DIR)/edited.def,$(META
 
 $(METAL_SPLICE_DIR)/inputs.sha256: $(METAL_ROUTE_DIR)/$(DESIGN).def FORCE
 	@$(call update_stamp,$(METAL_START_DIR)/$(DESIGN).def $(METAL_PATCH_DIR)/$(DESIGN).def $(METAL_ROUTE_DIR)/$(DESIGN).def \
-		$(METAL_PATCH_DIR)/changed_nets $(METAL_PATCH_DIR)/removed_nets flow/splice_def.py $(METAL_SPLICE_EDIT),splice)
+		$(METAL_PATCH_DIR)/changed_nets $(METAL_PATCH_DIR)/removed_nets $(METAL_PATCH_DIR)/changed_cells flow/splice_def.py \
+		$(METAL_SPLICE_EDIT),splice)
 
 $(METAL_SPLICE_DIR)/$(DESIGN).def: $(METAL_SPLICE_DIR)/inputs.sha256
 	rm -f $@ $(METAL_SPLICE_DIR)/edited.def
 	$(if $(METAL_SPLICE_EDIT),sed -f $(METAL_SPLICE_EDIT) $(METAL_PATCH_DIR)/$(DESIGN).def > $(METAL_PATCHED))
 	$(PYTHON_EXE) flow/splice_def.py $(METAL_START_DIR)/$(DESIGN).def $(METAL_PATCHED) $(METAL_ROUTE_DIR)/$(DESIGN).def \
-		$(METAL_PATCH_DIR)/changed_nets $(METAL_PATCH_DIR)/removed_nets $@ 2>&1 | tee $(METAL_SPLICE_DIR)/splice.log
+		$(METAL_PATCH_DIR)/changed_nets $(METAL_PATCH_DIR)/removed_nets $@ --cells $(METAL_PATCH_DIR)/changed_cells 2>&1 \
+		| tee $(METAL_SPLICE_DIR)/splice.log
 
 # the start timed by the same script, for comparison
 $(METAL_START_TIMING_DIR)/inputs.sha256: $(METAL_START_DIR)/$(DESIGN).odb FORCE

@@ -34,6 +34,42 @@ proc has_driver {net} {
     return 0
 }
 
+# A change list of the base may place new cells on fill cells, which are
+# taken away under them, and the gaps left are filled again after the list.
+set cells_allowed [expr {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS)}]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set added_cells {}
+set removed_cells {}
+
+proc place_cell {number line name cell x y orientation} {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { fail $number $line "no cell $cell" }
+    if {[find_object Inst $name] ne "NULL"} { fail $number $line "$name already exists" }
+    set units [$::block getDefUnits]
+    set left [expr {round($x * $units)}]
+    set bottom [expr {round($y * $units)}]
+    set right [expr {$left + [$master getWidth]}]
+    set top [expr {$bottom + [$master getHeight]}]
+    foreach inst [$::block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMin] >= $right || [$box xMax] <= $left || [$box yMin] >= $top || [$box yMax] <= $bottom} { continue }
+        set other [[$inst getMaster] getName]
+        if {$other ni $::fill_cells} { fail $number $line "[$inst getName] ($other) stands where $name goes" }
+        lappend ::removed_cells [$inst getName]
+        puts "metal eco: fill cell [$inst getName] ($other) removed for $name"
+        odb::dbInst_destroy $inst
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    # DEF names of the orientations
+    set orientations {N R0 S R180 FN MY FS MX}
+    if {![dict exists $orientations $orientation]} { fail $number $line "orientation $orientation is not N, S, FN or FS" }
+    $inst setOrient [dict get $orientations $orientation]
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus PLACED
+    lappend ::added_cells $name
+    puts "metal eco: $name ($cell) placed at $x $y $orientation"
+}
+
 # change list
 set changed {}
 set kept {}
@@ -44,8 +80,13 @@ while {[gets $changes line] >= 0} {
     set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
     if {![llength $words]} { continue }
     set verb [lindex $words 0]
+    if {$verb eq "place" && [llength $words] == 6} {
+        if {!$cells_allowed} { fail $number $line "a metal-only change list places no cell" }
+        place_cell $number $line {*}[lrange $words 1 end]
+        continue
+    }
     if {!(($verb eq "disconnect" && [llength $words] == 3) || ($verb eq "connect" && [llength $words] == 4))} {
-        fail $number $line "not a disconnect INSTANCE PIN or connect INSTANCE PIN NET"
+        fail $number $line "not a place INSTANCE CELL X Y ORIENTATION, disconnect INSTANCE PIN or connect INSTANCE PIN NET"
     }
     lassign $words verb inst_name pin_name net_name
 
@@ -100,6 +141,47 @@ if {![dict size $changed]} {
     error "metal eco: $::env(METAL_CHANGES) changes no net"
 }
 
+# Wires that cross a placed cell on the lowest layers shut its pins in, so
+# each net with a wire or via on Metal1 or Metal2 there is routed again with
+# the changed nets.
+set pin_layers {Metal1 Metal2}
+set placed_boxes {}
+foreach name $added_cells {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ni $fill_cells} { lappend placed_boxes [$inst getBBox] }
+}
+if {[llength $placed_boxes]} {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $changed [$net getName]]} { continue }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { continue }
+        set crossing 0
+        $shapes begin $wire
+        while {!$crossing && [$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni $pin_layers} { continue }
+            foreach box $placed_boxes {
+                if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin]
+                    && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+                    set crossing 1
+                }
+            }
+        }
+        if {$crossing} {
+            dict set changed [$net getName] $net
+            puts "metal eco: [$net getName] crosses a placed cell on $pin_layers and is routed again"
+        }
+    }
+}
+
 # Wiring of every changed net is removed, and a net left without pins is
 # removed with it, so that the netlist keeps no dangling wire.
 set kept [open $stage_dir/changed_nets w]
@@ -120,8 +202,23 @@ dict for {name net} $changed {
 close $kept
 close $removed
 
-if {[llength [$block getInsts]] != $cells_before} {
-    error "metal eco: the cell count changed from $cells_before to [llength [$block getInsts]]"
+if {[llength $added_cells]} {
+    filler_placement -prefix ECO_FILLER_ $fill_cells
+    foreach inst [$block getInsts] {
+        if {[string match ECO_FILLER_* [$inst getName]]} { lappend added_cells [$inst getName] }
+    }
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    check_placement -verbose
 }
+set cells_expected [expr {$cells_before + [llength $added_cells] - [llength $removed_cells]}]
+if {[llength [$block getInsts]] != $cells_expected} {
+    error "metal eco: [llength [$block getInsts]] cells, against $cells_expected from the change list"
+}
+set listed [open $stage_dir/changed_cells w]
+puts $listed [join [concat $added_cells $removed_cells] \n]
+close $listed
+puts "metal eco: [llength $added_cells] cells added, [llength $removed_cells] fill cells removed"
 puts "metal eco: [dict size $changed] nets changed"
 write_def $stage_dir/$design.def

@@ -80,6 +80,38 @@ def vias(lines):
     return found
 
 
+def split_components(lines, path):
+    """Lines outside COMPONENTS, and the component entries by name."""
+    starts = [index for index, line in enumerate(lines) if line.startswith("COMPONENTS ")]
+    ends = [index for index, line in enumerate(lines) if line.startswith("END COMPONENTS")]
+    if len(starts) != 1 or len(ends) != 1 or ends[0] < starts[0]:
+        raise SpliceError(f"{path}: no single COMPONENTS section")
+    components = {}
+    for line in lines[starts[0] + 1 : ends[0]]:
+        if not line.startswith("    - ") or not line.rstrip().endswith(";"):
+            raise SpliceError(f"{path}: component not on one line: {line.strip()}")
+        components[line.split()[1]] = line
+    return lines[: starts[0]] + lines[ends[0] :], components
+
+
+def compare_components(start, result, cells):
+    for name, entry in start.items():
+        if name in cells:
+            if name in result:
+                raise SpliceError(f"component {name}, which the change list removes, is still there")
+            continue
+        if name not in result:
+            raise SpliceError(f"component {name} is missing, and the change list does not remove it")
+        if result[name] != entry:
+            raise SpliceError(f"component {name} differs from the start: {entry.strip()!r} against {result[name].strip()!r}")
+    for name in result:
+        if name not in start and name not in cells:
+            raise SpliceError(f"component {name} is new, and the change list does not add it")
+    for name in cells:
+        if name not in start and name not in result:
+            raise SpliceError(f"component {name} of the change list is in neither layout")
+
+
 def pins(entry):
     return sorted(re.findall(r"\( (\S+ \S+) \)", re.split(r"\s[+;]", entry, maxsplit=1)[0]))
 
@@ -109,7 +141,14 @@ def splice(arguments):
         if name in nets:
             raise SpliceError(f"removed net {name} is still in the patched layout")
 
-    compare_lines(start_head, head, "the part ahead of NETS")
+    cells = read_names(arguments.cells) if arguments.cells else []
+    if cells:
+        start_outside, start_components = split_components(start_head, arguments.start)
+        outside, components = split_components(head, arguments.patched)
+        compare_components(start_components, components, set(cells))
+        compare_lines(start_outside, outside, "the part ahead of NETS outside COMPONENTS")
+    else:
+        compare_lines(start_head, head, "the part ahead of NETS")
     compare_lines(start_tail, tail, "the part after NETS")
 
     exempt = set(changed) | set(removed)
@@ -136,7 +175,11 @@ def splice(arguments):
         file.writelines(tail)
 
     components = section_entries(start_head, "COMPONENTS")
-    print(f"splice: {components} components and every line outside NETS as in the start")
+    if cells:
+        print(f"splice: {components - len(set(cells) & set(start_components))} of {components} components and every"
+              f" other line outside NETS as in the start, {len(cells)} cells added or removed by the change list")
+    else:
+        print(f"splice: {components} components and every line outside NETS as in the start")
     print(f"splice: {compared} of {len(start_nets)} net entries compared, all as in the start")
     print(f"splice: {len(changed)} changed nets spliced, {len(removed)} removed: {' '.join(changed + removed)}")
 
@@ -151,6 +194,7 @@ def main():
     parser.add_argument("changed", help="names of the changed nets, one a line")
     parser.add_argument("removed", help="names of the nets that the change list left without pins")
     parser.add_argument("output", help="DEF to write")
+    parser.add_argument("--cells", help="names of the cells that the change list added or removed, one a line")
     try:
         splice(parser.parse_args())
     except (SpliceError, OSError) as error:
