@@ -172,8 +172,9 @@ Resets
      - Active low, asserted asynchronously and released synchronously to
        ``clk_fab`` by a register on that clock, within the fabric port
        budget. The block uses it without a synchronizer. It must stay low
-       for at least four ``clk_pix`` cycles (three ``clk_fab`` cycles),
-       because the pixel side sees it through a synchronizer.
+       for at least four ``clk_fab`` cycles, because the pixel side sees it
+       through a synchronizer and the acknowledges that return to the fabric
+       must be 0 again before the release.
 
 Each domain needs its own clock running to leave reset, and ``clk_pix``
 must also run while ``rst_fab_n`` is low, because the pixel side of both
@@ -293,8 +294,9 @@ ahead of the pixel stream. Line ``l + 4`` of both frames must be in the block
 when the first beat of line ``l`` arrives, and the block takes the words of a
 line only once the pixel path has fetched the line six lines above it, up to
 two cycles later than that. This leaves a window of about one line period for
-each line of 256 words, which the block takes at up to 0.75 words per cycle
-during a line and one word per cycle between lines. ``rf_*_ready`` comes from
+each line of 256 words, which the block takes at no less than 0.67 words per
+cycle during a line (a static scene with eight candidates) and at one word per
+cycle between lines. ``rf_*_ready`` comes from
 a register, so a held stream may have had up to two more words taken into the
 port's buffer, where they wait until the rule allows them. A stream that
 falls behind makes the block pass lines through and count them in UNDERRUN.

@@ -170,12 +170,16 @@ Each of these is a framing error, which counts once in FRAMING:
   reset or an earlier framing error), which counts and still starts the frame;
 - a dropped beat inside a line.
 
+The first error ends the frame, and no error counts while the pixel path waits
+for a ``sof``. A ``sof`` at a column other than 0 does not start a frame.
+
 After a framing error, and after a pixel reset, every pixel passes through
 until the next ``sof``. When an error is seen at column ``e`` of a line, every
 pixel from the first pixel of block ``(e - 1) / 8`` onwards passes through
 (rounded towards minus infinity, so an error at column 0 covers the whole
 line). A block is therefore processed only when its eight pixels and the first
-pixel of the next block arrived without an error.
+pixel of the next block arrived without an error. Block 127 needs only its own
+eight pixels, so an error at column 0 leaves the line before unchanged.
 
 Pass-through and processing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,7 +275,9 @@ bit 7:0 upwards. One line is 256 words, pixel ``4 w`` first. A word is taken
 in a cycle with ``rf_*_valid`` and ``rf_*_ready`` both high. ``rf_*_sof``
 marks the first word of a frame, and is read only with ``rf_*_valid``.
 
-Each stream counts words per line and lines per frame against HEIGHT. ``sof``
+Each stream counts words per line and lines per frame against HEIGHT. A
+stream that is ahead counts against the HEIGHT of the pixel stream's current
+frame. ``sof``
 at any other word than word 0 after HEIGHT lines is a refill framing error
 that counts once in RF_PREV_ERRORS or RF_NEXT_ERRORS, and the ``sof`` word
 still starts the frame. A word without ``sof`` after HEIGHT complete lines is
@@ -421,11 +427,14 @@ COMMIT and the snapshot
 A write to COMMIT is decided in its address phase. It is refused with ERROR
 when BUSY is 1 or PIX_IN_RESET is 1. Otherwise its data phase copies the
 staging registers into the hold register and raises the request, and BUSY
-reads 1 from the next cycle. The written data are ignored.
+reads 1 from the next cycle, also in a read of COMMIT in that COMMIT's data
+phase. The written data are ignored.
 
 The pixel domain takes the hold register at the first ``sof`` at which it sees
 the request, and that frame is the first to use it. It then acknowledges, and
-BUSY returns to 0 once request and acknowledge are both low again. A COMMIT
+BUSY returns to 0 once request and acknowledge are both low again, at the
+latest five ``clk_fab`` edges after the edge at which the fabric sees the
+acknowledge. A COMMIT
 is pending from its data phase until the fabric sees the acknowledge, at the
 second ``clk_fab`` edge after the ``sof`` that took it. A pixel reset cancels a
 pending COMMIT: BUSY returns to 0 and CANCELLED is set (section Resets gives
@@ -433,7 +442,9 @@ every case). The hold register has no reset and changes only when a COMMIT is
 accepted.
 
 A fabric reset returns the fabric registers to their reset values and drops
-the request. The pixel domain keeps its snapshot. A pixel reset returns the
+the request. The pixel domain keeps its snapshot. A ``sof`` that the pixel
+domain registers up to two ``clk_pix`` edges after ``rst_fab_n`` falls can
+still take the request that the reset drops. A pixel reset returns the
 snapshot to the reset values, so a new COMMIT is needed to restore the
 programmed settings.
 
@@ -466,8 +477,9 @@ Requests that meet
    * - both refill streams in one cycle
      - independent: each frame has its own banks and buffer
    * - COMMIT accepted in the same ``clk_pix`` cycle as a ``sof``
-     - the frame uses the new settings if the synchronized request is seen in
-       the cycle that registers the ``sof`` beat, else the next frame does
+     - the frame uses the new settings if the synchronized request is 1 at the
+       ``clk_pix`` edge at which the pixel domain takes the COMMIT, one edge
+       after the pin register takes the ``sof`` beat, else the next frame does
    * - a second COMMIT while BUSY
      - ERROR, nothing changes
    * - COMMIT while PIX_IN_RESET
@@ -495,8 +507,8 @@ Resets
 
 Each domain has its own reset, asserted asynchronously. ``rst_fab_n`` is
 released synchronously to ``clk_fab`` by the system and must stay low for at
-least four ``clk_pix`` cycles, so that the pixel side of both handshakes sees
-it. ``rst_pix_n`` must stay low for at least one ``clk_pix`` cycle. It is
+least four ``clk_fab`` cycles, so that the pixel side of both handshakes sees
+it and the acknowledges that it returns are 0 again before the release. ``rst_pix_n`` must stay low for at least one ``clk_pix`` cycle. It is
 released inside the block through a reset synchronizer, two ``clk_pix`` edges
 after the pin rises. The pixel domain counts as in reset until then.
 
@@ -585,7 +597,8 @@ both resets are over.
      - 0
      - 1
      - 1 when ``rst_pix_n`` falls before the first ``clk_fab`` edge after
-       the ``clk_pix`` edge that registers the ``sof`` beat, else unchanged
+       the ``clk_pix`` edge at which the pixel domain takes the COMMIT, one
+       edge after the pin register takes the ``sof`` beat, else unchanged
        (in silicon also 1 when it falls before the second)
      - reset values; the frame's pixels are still in the pipeline and are
        dropped, so no output pixel uses the COMMIT

@@ -300,16 +300,28 @@ Refill bandwidth
 The pixel path takes one pixel per cycle, so each frame needs 0.25 refill
 words per cycle on average. A fetch slot reads at most four consecutive words
 of a line, which are in four different banks, so at least six of a frame's ten
-banks are free for writes in every cycle. The worst case is a static scene, in
-which every slot of a block reads the same four words. The same four banks are
-then busy for eight cycles, and the window moves on by two words per block.
-The stream writes consecutive words to consecutive banks, parks at most one
-word in the entry of each busy bank, and is held when it comes round to a busy
-bank whose entry is full. It settles at six words per eight-cycle block, about
-0.75 words per cycle, three times the need. In a moving scene the slots read
-different words, the busy banks change from cycle to cycle and the rate is
-higher. Between lines every bank is free and the stream takes one word per
-cycle.
+banks are free for writes in every cycle.
+
+Every refill word passes through the write-buffer entry of its bank. The
+stream writes consecutive words to consecutive banks, and its head word goes
+into the entry when the entry is empty. The entry writes the word into the
+bank in the next cycle in which no fetch reads that bank. The full flags are
+registered, so an entry that drains in a cycle still holds the head word in
+that cycle.
+
+The worst case is a static scene, in which every slot of a block reads the
+same four words. The same four banks are then busy for eight cycles, and the
+window moves on by two words per block. The stream runs through the free
+banks at one word per cycle, parks one word in a busy bank's entry, and waits
+at the next busy bank whose entry is full until the window has moved on and
+the entry has drained, one cycle longer for the registered flag. Followed
+cycle by cycle, this repeats every three blocks with 16 words taken, 5.3
+words per block or 0.67 words per cycle, 2.7 times the need. A testbench run
+with eight candidates, a static field and HEIGHT 24 took words 2 to 255 of
+each line during pixel lines at 0.68 words per cycle, and at 0.684 with
+different current and previous vectors. With four candidates the slots read
+in four of a block's eight cycles, and the stream kept one word per cycle.
+Between lines every bank is free and the stream takes one word per cycle.
 
 The vector rows see at most one read and one write in a block's eight cycles.
 

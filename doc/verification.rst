@@ -1015,9 +1015,13 @@ Known weaknesses
   pulse can reach the pixel side before the fabric's view of an earlier reset
   has left its synchronizers. The testbenches use pulses of one or more
   ``clk_pix`` cycles.
-- A fabric reset must last at least about four ``clk_pix`` cycles, since the
-  pixel side sees it only through a synchronized copy. The testbench uses
-  resets of three to five ``clk_fab`` cycles.
+- A fabric reset must last at least four ``clk_fab`` cycles, since the pixel
+  side sees it only through a synchronized copy and the acknowledges that it
+  returns must be 0 again before the release. The run ``fabreset`` resets
+  the fabric once for five ``clk_fab`` cycles and once for three, below the
+  minimum. The short reset falls while a request is raised and not yet
+  acknowledged, so it does not meet an acknowledge of 1, the case that a
+  three-cycle reset gets wrong.
 - The refill unit's bench holds the acceptance to a window of two cycles
   after the rule allows a word, not to an exact cycle, and does not measure
   the refill rate, which only the top-level run ``workload`` shows.
