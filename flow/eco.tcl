@@ -63,16 +63,17 @@ set before [slack_table routed]
 # routes and extracts again after each round and takes back the rounds that
 # lose. Sign-off read the final revision's setup 0.03 ns worse than this
 # extraction on the same layout, and its hold 0.01 ns better (run record
-# "Final revision: estimates from the extraction rules"), so its margins are
-# 0.1 and 0.02 ns. Sign-off's slow corner reads the wire capacitance 12%
-# above the kit's nominal rules that this extraction takes (run record "Wire
-# capacitance on the frozen outline"), and after that repair it still found
-# three pins up to 2.4% over their slew or capacitance limit, so the repair
-# below then keeps 15% of each limit in hand.
+# "Final revision: estimates from the extraction rules"). In release 1.2 it
+# read one path 0.154 ns worse, through a net of 441 fF, so the setup margin
+# is 0.2 ns and the hold margin 0.02 ns. Sign-off's slow corner reads the
+# wire capacitance 12% above the kit's nominal rules that this extraction
+# takes (run record "Wire capacitance on the frozen outline"), and after that
+# repair it still found three pins up to 2.4% over their slew or capacitance
+# limit, so the repair below then keeps 15% of each limit in hand.
 set limit_margin 0
 if {[llength [info procs repair_routed]]} {
     set_routing_layers -signal $signal_layers -clock $signal_layers
-    repair_routed 0.1 0.02
+    repair_routed 0.2 0.02
     extract repaired_on_routes
     set before [slack_table repaired_on_routes]
     set limit_margin 15
@@ -168,6 +169,25 @@ proc route_changes {changed} {
     return $rerouted
 }
 
+# The scan enable is held by case analysis in both modes, so no repair sees
+# the slew of its nets. In release 1.2 the run buffer's clock gates stand 700
+# to 1,000 um from the enable's buffers, and sign-off read their SCE pins at
+# up to 3.34 ns against the limit of 2.507 ns, so the limits repair runs with
+# the enable free.
+proc repair_limits {margin} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode func
+    repair_design -slew_margin $margin -cap_margin $margin
+    foreach {mode value} {func 0 shift 1} {
+        set_mode $mode
+        set_case_analysis $value [get_ports scan_en]
+    }
+    set_mode func
+}
+
 # repair on the extracted wires, setup first
 snapshot
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -175,7 +195,7 @@ global_route -start_incremental
 set setup_margin 0.02
 set hold_margin 0.02
 if {$limit_margin > 0} {
-    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+    repair_limits $limit_margin
 }
 if {[worst $before max] < 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
@@ -198,7 +218,7 @@ if {$limit_margin > 0} {
     for {set round 1} {1} {incr round} {
         snapshot
         global_route -start_incremental
-        repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+        repair_limits $limit_margin
         set again [changed_cells]
         if {![dict size $again]} {
             global_route -end_incremental
