@@ -85,8 +85,16 @@ while {[gets $changes line] >= 0} {
         place_cell $number $line {*}[lrange $words 1 end]
         continue
     }
+    if {$verb eq "reroute" && [llength $words] == 2} {
+        set net [find_object Net [lindex $words 1]]
+        if {$net eq "NULL"} { fail $number $line "no net [lindex $words 1]" }
+        if {[$net isSpecial]} { fail $number $line "[lindex $words 1] is a supply net" }
+        dict set changed [$net getName] $net
+        puts "metal eco: [$net getName] is routed again"
+        continue
+    }
     if {!(($verb eq "disconnect" && [llength $words] == 3) || ($verb eq "connect" && [llength $words] == 4))} {
-        fail $number $line "not a place INSTANCE CELL X Y ORIENTATION, disconnect INSTANCE PIN or connect INSTANCE PIN NET"
+        fail $number $line "not a place INSTANCE CELL X Y ORIENTATION, reroute NET, disconnect INSTANCE PIN or connect INSTANCE PIN NET"
     }
     lassign $words verb inst_name pin_name net_name
 

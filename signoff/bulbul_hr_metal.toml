@@ -20,8 +20,8 @@ extra_rules = true
 # The metal revision changes release 1.2's final layout in its wiring alone.
 # Only the nets of eco/metal/changes.txt may differ: the PHASE bits and
 # ENABLE that the spare gates now read, the spares' tie nets that those
-# inputs leave, the four new nets of the spare gates and the two nets of the
-# ID tie cells, which trade them.
+# inputs leave, the four new nets of the spare gates, a net whose wire shut in
+# a spare's output and the two nets of the ID tie cells, which trade them.
 [frozen]
 start = "$final/final/bulbul_hr.def"
 keep = ["base_layers", "outline", "pins", "pin_order", "ports", "clock_tree"]
@@ -37,14 +37,15 @@ except = [
     "u_cfg_sync.pixel_config\\[27\\]",
     "u_cfg_sync.pixel_config\\[28\\]",
     "u_cfg_sync.pixel_config\\[29\\]",
-    "_006914_",
-    "_006915_",
+    "_012533_",
+    "_012534_",
     "eco_phase_high_zero",
     "eco_phase_low_zero",
     "eco_phase_nonzero",
     "eco_frame_enabled",
-    "_006426_",
-    "_006461_",
+    "u_cand.pixel_column\\[5\\]",
+    "_011092_",
+    "_011121_",
 ]
 reason = "the metal change's nets, routed again by the ECO stage from the change list in eco/metal/changes.txt"
 
