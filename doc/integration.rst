@@ -320,20 +320,22 @@ pixel domain leaves reset.
 Revisions
 ---------
 
-The base revision ships first. The final revision adds a chroma term to each
-candidate's score, with its scale in the CSCALE register, which the base
-reserves and reads as zero (:doc:`interface`, section Final revision). Its
-release 1.2 carries spare cells for fixes in metal alone, and the metal
-revision (release 1.3) is such a fix: a frame at PHASE 0 passes through
-(:doc:`interface`, section Metal revision). For the chip the three differ
-only in the items below.
+The base revision ships first, as the base ECO: the base's signed-off layout
+with one gate added on fill cells for the capture mend, by which no fetch
+follows a skipped block capture. The final revision adds a chroma term to
+each candidate's score, with its scale in the CSCALE register, which the
+base reserves and reads as zero (:doc:`interface`, section Final revision).
+Its release 1.2 has the capture mend in its own layout and carries spare
+cells for fixes in metal alone, and the metal revision (release 1.3) is such
+a fix: a frame at PHASE 0 passes through (:doc:`interface`, section Metal
+revision). For the chip the three differ only in the items below.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 25 25 25
 
    * - Item
-     - Base
+     - Base ECO
      - Final (release 1.2)
      - Metal (release 1.3)
    * - ID register
@@ -349,7 +351,7 @@ only in the items below.
      - processed
      - passes through, with the same latency and flags
    * - netlist, parasitics and timing models
-     - its own
+     - the base's, with one gate added and five nets routed again
      - its own, about 8% more logic on the match path, and 137 islands of
        spare cells
      - release 1.2's, with 18 nets changed
@@ -358,7 +360,7 @@ only in the items below.
      - identical to the base
      - identical to the base
    * - cells and their places, base layers
-     - its own
+     - the base's, with the gate on the place of a fill cell
      - its own
      - identical to release 1.2
    * - pixel latency, port budgets, clocks, resets, scan ports and modes
@@ -405,12 +407,12 @@ Outputs are open, and the flip-flop's clock, data and reset are tied low.
 The gates and ties are kept from the flow's repairs, and the flip-flop is on
 no scan chain. The islands stand on a 140 um grid over the rows outside the
 pin channels, one inside each channel mouth, and more at the edges of the
-strips, so that every cell outside the pin channels lies within 87.8 um of
-an island in a straight line. 5,183 cells in the eleven pin channels lie
+strips, so that every cell outside the pin channels lies within 86.8 um of
+an island in a straight line. 5,095 cells in the eleven pin channels lie
 farther than 100 um from any island, up to 728 um in the west column's
 channels, and ``make REVISION=final ... floorplan-check`` lists them by
 channel. The spares take 24,112 um2, and the final revision's utilization
-is 64.5% with them (63.7% without). ID bits 7:0 come from one kept tie cell
+is 64.4% with them (63.6% without). ID bits 7:0 come from one kept tie cell
 each (``u_regs.id_bit[N].u_tie.g_tie.u_cell``).
 
 With CSCALE at 0 the final revision gives the base's output pixels. The
@@ -428,7 +430,9 @@ Hand-off views
 ``build/bulbul_hr/handoff/``, ``make handoff-final`` writes those of the
 final revision to ``build/bulbul_hr_final/handoff/`` and ``make
 handoff-metal`` those of the metal revision to
-``build/bulbul_hr_metal/handoff/``. Each folder holds the files below.
+``build/bulbul_hr_metal/handoff/``. ``make handoff-base-eco`` writes the
+base ECO's to ``build/bulbul_hr_base_eco/handoff/``. Each folder holds the
+files below.
 
 .. list-table::
    :header-rows: 1

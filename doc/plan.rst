@@ -845,6 +845,21 @@ and the score stage, which only delays the sum in the base, scales the
 chroma sum by CSCALE and adds it. CSCALE loads as the first pixel of a frame
 enters the second stage.
 
+Capture mend
+~~~~~~~~~~~~
+
+The candidate register issues a fetch only for a pixel in the frame, so that
+a skipped block capture (a dropped beat at column 0, or a line run on past
+column 1,023) never fetches with the block before's context. The mend is a
+patch in ``eco/capture/`` that every revision takes after its own. The base
+ships as the base ECO: its signed-off layout with one AND2 placed on fill
+cells beside the candidate register, made by a change list on the final
+database and held to the base by a ``[frozen]`` table on placement, clock
+tree, pins and every layer except the nets that the change routes again
+(``bulbul_hr_base_eco``). Release 1.2 of the final revision takes the mend
+in a layout of its own, and the metal revision's change list applies to that
+layout.
+
 Spare cells and the metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -881,7 +896,7 @@ so the spare flip-flops stay on no scan chain. The logic band's rows are
 full, and islands put on the emptiest rows after global placement made the
 legalizer move cells across SRAMs into the pin channels (run record
 "Release 1.2: spare islands"). 137 islands hold 24,112 um2, and the
-floorplan check reads 64.5% utilization with them and 63.7% without.
+floorplan check reads 64.4% utilization with them and 63.6% without.
 
 ID bits 7:0 come from one kept tie cell each, behind the ``tie_cell``
 wrapper, so that a metal revision can give itself a new ID by rewiring them.

@@ -146,6 +146,12 @@ checks every output pixel, the counters and the latency, and prints
      - a COMMIT shortly before a boundary without blanking, and COMMITs that
        meet a ``sof`` at offsets of −3 to +7 cycles from the crossing
      - 147,456
+   * - ``capture``
+     - a line run on past column 1,023, then a dropped beat of each kind at
+       column 0, with block 127 of the line before checked and refill words
+       held to four cycles of waiting once the frame is finished (in every
+       revision's sources, from ``eco/capture/tests.patch``)
+     - 51,196
 
 All ten runs pass on the RTL of d61f5c6 with ``FIGURE latency_cycles 32``,
 and ``workload`` gives ``FIGURE pixels_per_cycle 1.000``. The build with
@@ -979,6 +985,33 @@ on the base's floorplan").
 The rows, tracks and placement blockages are read from the base's floorplan
 DEF and are not compared afterwards.
 
+Capture mend
+------------
+
+The run ``capture`` comes with the capture mend in ``eco/capture/``, so the
+base ECO, the final revision and the metal revision run it, and the frozen
+base does not. From 32 cycles after the pixel stream has finished a frame
+until the next ``sof``, or until a stream is ahead with lines 0 to 5 taken, a
+presented refill word may wait at most four cycles. The run also fails if
+fewer than six lines of words were taken after the run-on frame, so that the
+check cannot pass unreached. With the mend no word waited at all.
+
+``make capture-unmended`` runs it on the frozen RTL, where it fails with 13
+errors: refill words waited up to 1,001 cycles after the run-on line, and
+pixels of columns 1,018 to 1,023 before each dropped beat came out as neither
+the processed nor the input pixel. The dropped-beat case shows only where a
+stale fetch changes the weighted median's winner. With the default seed all
+four of its frames fail without the mend, with seeds 2 to 6 none to two of
+them do, and seed 5 misses the case. The run-on case failed with every seed
+tried.
+
+The base ECO's stage compares every component of the patched DEF but the
+cells that the change list adds or removes with the base's, and fails on
+``tests/cases/base_eco_register_moved.sed``, which moves the candidate
+register by one site. The stage stops on
+``tests/cases/capture_gate_on_register.txt``, a change list that places the
+gate on the register instead of on fill cells.
+
 Metal revision
 --------------
 
@@ -994,7 +1027,7 @@ one setting; PHASE 16, 0 and 2 after blanking, whose first pixels must show
 the new setting; and ENABLE 0 with PHASE 160. It checks that the planned
 frames are resident and that processing would have changed their pixels, and
 fails with a line beginning ``bench:`` if they are not. The run ``phases``
-now expects its PHASE 0 frame to pass through. All twelve runs check the
+now expects its PHASE 0 frame to pass through. All thirteen runs check the
 latency of 32 cycles.
 
 With ``tests/cases/metal_phase_ignored.patch``, which takes the PHASE

@@ -11,7 +11,7 @@ base_eco_make = $(MAKE) --no-print-directory REVISION=base_eco BUILD_DIR=$(BASE_
 	RTL_FILES="$(BASE_ECO_RTL_FILES)" -o $(BASE_ECO_FINAL_DIR)/$(DESIGN).odb -o $(BASE_ECO_BUILD_DIR)/floorplan/$(DESIGN).odb
 base_eco_signoff = signoff run $(BASE_ECO_SIGNOFF_CONFIG) -D build=$(BASE_ECO_BUILD_DIR) -D base=$(BUILD_DIR)
 
-.PHONY: base-eco-synth base-eco-layout base-eco-finish base-eco-compare-frozen base-eco-checks base-eco-handoff \
+.PHONY: capture-unmended base-eco-image base-eco-synth base-eco-layout base-eco-finish base-eco-compare-frozen base-eco-checks base-eco-handoff \
 	base-eco-ci base-eco-ci-function base-eco-ci-layout base-eco-signoff
 
 base-eco-synth: $(BASE_ECO_RTL_FILES)
@@ -52,3 +52,18 @@ base-eco-ci: base-eco-checks
 # the whole sign-off run on the base ECO's GDS
 base-eco-signoff: base-eco-checks
 	$(base_eco_signoff) -D layout=final -j $(WHOLE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BASE_ECO_SIGNOFF_OUT)/full
+
+# picture of the rows round the new gate (run record "Capture mend")
+base-eco-image: runs/images/base_eco_gate.png
+
+runs/images/base_eco_gate.png: $(BASE_ECO_FINAL_DIR)/$(DESIGN).odb flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BASE_ECO_FINAL_DIR)/$(DESIGN).def IMAGE_AREA="1040 1785 1100 1830" IMAGE_FILE=$@ \
+		$(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(BASE_ECO_FINAL_DIR)/image.log
+	$(MAGICK) $@ -colors 32 $@
+
+# The run 'capture' of the base ECO's testbench on the frozen RTL, without the
+# mend, where it must fail (run record "Capture mend").
+capture-unmended: base-eco-src
+	$(MAKE) --no-print-directory sim-run RUN=capture SIM_DIR=$(BASE_ECO_BUILD_DIR)/sim_unmended \
+		SIM_BENCH="$(BASE_ECO_SRC)/model/hr_model_pkg.sv $(BASE_ECO_SRC)/tb/bulbul_hr_tb.sv"

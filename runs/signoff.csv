@@ -15,6 +15,22 @@ bulbul_hr,setup_slack_ns,0.443976
 bulbul_hr,synth_cells,61049
 bulbul_hr,timed_endpoints,80281
 bulbul_hr,wire_length_um,7.91082e+06
+bulbul_hr_base_eco,bench_latency_cycles,32
+bulbul_hr_base_eco,bench_pixels_per_cycle,1
+bulbul_hr_base_eco,cell_area_um2,1.84864e+06
+bulbul_hr_base_eco,core_area_um2,6.64247e+06
+bulbul_hr_base_eco,die_area_um2,6.96251e+06
+bulbul_hr_base_eco,excepted_endpoints,247
+bulbul_hr_base_eco,exceptions,11
+bulbul_hr_base_eco,hold_slack_ns,0.102274
+bulbul_hr_base_eco,latency_spread_cycles,0
+bulbul_hr_base_eco,max_delays_ns,18.45
+bulbul_hr_base_eco,period_ns,6.45
+bulbul_hr_base_eco,power_mw,154.766
+bulbul_hr_base_eco,setup_slack_ns,0.443976
+bulbul_hr_base_eco,synth_cells,61068
+bulbul_hr_base_eco,timed_endpoints,80281
+bulbul_hr_base_eco,wire_length_um,7.91093e+06
 bulbul_hr_final,bench_latency_cycles,32
 bulbul_hr_final,bench_pixels_per_cycle,1
 bulbul_hr_final,cell_area_um2,1.97597e+06
