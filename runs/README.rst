@@ -566,6 +566,25 @@ decided something.
      - release 1.2's routes and 18 nets
      - 0
      - 1.976, release 1.2's cells
+   * - base ECO, capture mend, whole sign-off run with --record
+     - a6b50f0
+     - sign-off, extracted
+     - 0.444
+     - 0.00
+     - 0.102 (fast)
+     - base's routes and 5 nets
+     - 0
+     - 1.849, sign-off's cell area
+   * - final revision, release 1.2 with the capture mend, whole sign-off run
+       with --record
+     - 9bf68b4
+     - sign-off, extracted
+     - 0.093
+     - 0.00
+     - 0.037
+     - not kept
+     - 0
+     - 1.969, sign-off's cell area
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:
@@ -598,6 +617,7 @@ and DRC is the router's count after detailed routing. Records:
 - :doc:`signoff_clean_checkout`
 - :doc:`release_1_2`
 - :doc:`release_1_3`
+- :doc:`capture_mend`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.

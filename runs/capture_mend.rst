@@ -123,3 +123,88 @@ five nets) and the kit's DRC with its extra rules among them::
 
 The base ECO keeps the base's ID value, since the base has no ID tie
 cells, so software cannot tell it from the base.
+
+Release 1.2 laid out again
+--------------------------
+
+Release 1.2's sources take the mend after the final revision's patches, so
+its layout was built again from synthesis (flow of 4d26062). On that layout
+sign-off's clock pin slew passed, but two of the first layout's misses
+stayed::
+
+    fail slew/func/slow_1p08V_125C: 16 pins over; worst u_runbuf.g_half[0].g_run[0].u_gate.u_gate/SCE 3.344 ns (at most 2.507)
+    fail setup/func/slow_1p08V_125C: -0.006662 ns (at least 0), u_refill_next.head_sof$_DFFE_PP0P_/Q to u_refill_next.head_data[55]$_DFFE_PP_/D
+
+The scan enable reaches the run buffer's clock gates from an
+``sg13g2_inv_1`` 1,000 um away. Both modes hold ``scan_en`` by case
+analysis, so no repair of the flow timed those nets; with the case analysis
+lifted the flow read the same pins at 3.0 ns. The setup path runs through a
+``sg13g2_buf_4`` that drives 441 fF over a long wire into an
+``sg13g2_nand3_1`` (0.73 ns), and sign-off read it 0.154 ns worse than the
+flow's extraction, whose repair on extracted wires kept 0.1 ns. The ECO stage
+now repairs setup to 0.2 ns and runs its limits repair with the scan enable
+free in both modes (9bf68b4). A trial of that stage on the same routed
+layout, then the build by make, gave the same DEF::
+
+    eco: 267 cells added, 266 resized or moved, 1121 nets routed again, 0 router violations, 0 antenna violations
+    finish: func_slow setup worst 0.219 ns, total 0.000 ns, 0 failing endpoints
+    finish: func_fast hold worst 0.022 ns, total 0.000 ns, 0 failing endpoints
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - First layout, 8882331
+     - Mended, 4d26062
+     - Mended, 9bf68b4
+   * - sign-off setup, func slow (ns)
+     - -0.014
+     - -0.007
+     - +0.093
+   * - sign-off hold (ns)
+     - +0.010
+     - +0.040
+     - +0.037
+   * - SCE slew at the clock gates, slow (ns, limit 2.507)
+     - 4.18
+     - 3.344
+     - within the limit
+   * - clock pins over 150 ps (typical)
+     - 39, worst 540 ps
+     - none
+     - none
+   * - flow setup / hold (ns)
+     - +0.149 / +0.022
+     - +0.147 / +0.024
+     - +0.219 / +0.022
+   * - register skew, least SRAM advance (timing plan, ns)
+     - 0.687, 0.292
+     - not measured
+     - 0.541, 0.277
+   * - placed cells, utilization
+     - 97,326, 64.5%
+     - not measured
+     - 95,893, 64.4%
+
+The timing plan's clock tree limits are still missed and stay in
+``signoff/pending``: the registers spread from 1.580 to 2.121 ns, and
+``u_linebuf_prev.u_bank_3`` and ``u_bank_8`` lead their read registers by
+0.284 and 0.277 ns. Sign-off's own clocks check passes.
+
+Metal revision on the new layout
+--------------------------------
+
+Islands 037 and 032 are still the nearest to the snapshot registers (59 and
+68 um from their centre), so the change list keeps its gates and takes the
+new layout's names of the nets and the and2. Its first route stopped::
+
+    [ERROR DRT-0073] No access point for spare_037_and2/X (sg13g2_and2_1). 1 pins have none
+
+because a Metal2 wire of ``u_cand.pixel_column[5]`` now crosses that spare.
+The change list routes that net again with the new verb ``reroute``, and the
+stage then routed 19 nets with no router violation. Equivalence with the
+metal RTL, the comparison of SRAMs and grid and sign-off's frozen check
+(18 of 18, 9d921ed) pass, and setup and hold read as release 1.2's. The
+change list of the first layout stays in ``eco/metal/changes_first_layout.txt``
+and runs with the ECO stage of cda1be8.

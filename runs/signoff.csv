@@ -33,17 +33,17 @@ bulbul_hr_base_eco,timed_endpoints,80281
 bulbul_hr_base_eco,wire_length_um,7.91093e+06
 bulbul_hr_final,bench_latency_cycles,32
 bulbul_hr_final,bench_pixels_per_cycle,1
-bulbul_hr_final,cell_area_um2,1.97597e+06
+bulbul_hr_final,cell_area_um2,1.96849e+06
 bulbul_hr_final,core_area_um2,6.64247e+06
 bulbul_hr_final,die_area_um2,6.96251e+06
 bulbul_hr_final,excepted_endpoints,255
 bulbul_hr_final,exceptions,11
-bulbul_hr_final,hold_slack_ns,0.01027
+bulbul_hr_final,hold_slack_ns,0.036941
 bulbul_hr_final,latency_spread_cycles,0
 bulbul_hr_final,max_delays_ns,18.45
 bulbul_hr_final,period_ns,6.45
-bulbul_hr_final,power_mw,182.824
-bulbul_hr_final,setup_slack_ns,-0.014023
-bulbul_hr_final,synth_cells,71108
+bulbul_hr_final,power_mw,184.645
+bulbul_hr_final,setup_slack_ns,0.092553
+bulbul_hr_final,synth_cells,71052
 bulbul_hr_final,timed_endpoints,84573
-bulbul_hr_final,wire_length_um,9.34794e+06
+bulbul_hr_final,wire_length_um,9.51099e+06
