@@ -585,6 +585,16 @@ decided something.
      - not kept
      - 0
      - 1.969, sign-off's cell area
+   * - metal revision, release 1.3 on the new layout, whole sign-off run
+       with --record (design check failed, 13 bench runs)
+     - 9d921ed
+     - sign-off, extracted
+     - 0.092
+     - 0.00
+     - 0.037
+     - release 1.2's routes and 19 nets
+     - 0
+     - 1.969, release 1.2's cells
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:

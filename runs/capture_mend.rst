@@ -208,3 +208,17 @@ metal RTL, the comparison of SRAMs and grid and sign-off's frozen check
 (18 of 18, 9d921ed) pass, and setup and hold read as release 1.2's. The
 change list of the first layout stays in ``eco/metal/changes_first_layout.txt``
 and runs with the ECO stage of cda1be8.
+
+The metal revision's whole sign-off run with ``--record`` on that layout
+failed on one item::
+
+    FAIL  design       13 of 14 items passed, 1 s
+            fail bench/runs: 13 runs (at most 12)
+    SIGNOFF FAIL bulbul_hr_metal (not signed off): 29 passed; failed: design
+
+Every other check passed, among them slack (+0.092 ns setup, +0.037 ns
+hold), frozen, the kit's DRC with its extra rules, LVS and mutants. The
+final revision's eleven runs, the metal revision's ``phasezero`` and the
+capture mend's ``capture`` make thirteen, and sign-off allows twelve. The
+miss stands in ``signoff/pending`` until one run of the metal revision's
+testbench takes in another.

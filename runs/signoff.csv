@@ -47,3 +47,19 @@ bulbul_hr_final,setup_slack_ns,0.092553
 bulbul_hr_final,synth_cells,71052
 bulbul_hr_final,timed_endpoints,84573
 bulbul_hr_final,wire_length_um,9.51099e+06
+bulbul_hr_metal,bench_latency_cycles,32
+bulbul_hr_metal,bench_pixels_per_cycle,1
+bulbul_hr_metal,cell_area_um2,1.96849e+06
+bulbul_hr_metal,core_area_um2,6.64247e+06
+bulbul_hr_metal,die_area_um2,6.96251e+06
+bulbul_hr_metal,excepted_endpoints,255
+bulbul_hr_metal,exceptions,11
+bulbul_hr_metal,hold_slack_ns,0.036941
+bulbul_hr_metal,latency_spread_cycles,0
+bulbul_hr_metal,max_delays_ns,18.45
+bulbul_hr_metal,period_ns,6.45
+bulbul_hr_metal,power_mw,184.647
+bulbul_hr_metal,setup_slack_ns,0.092443
+bulbul_hr_metal,synth_cells,71099
+bulbul_hr_metal,timed_endpoints,84573
+bulbul_hr_metal,wire_length_um,9.51212e+06
