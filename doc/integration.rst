@@ -294,9 +294,9 @@ ahead of the pixel stream. Line ``l + 4`` of both frames must be in the block
 when the first beat of line ``l`` arrives, and the block takes the words of a
 line only once the pixel path has fetched the line six lines above it, up to
 two cycles later than that. This leaves a window of about one line period for
-each line of 256 words, which the block takes at no less than 0.67 words per
-cycle during a line (a static scene with eight candidates) and at one word per
-cycle between lines. ``rf_*_ready`` comes from
+each line of 256 words, which the block takes at no less than 0.607 words
+per cycle during a line (eight candidates, a static scene with its runs
+clamped at column 0) and at one word per cycle between lines. ``rf_*_ready`` comes from
 a register, so a held stream may have had up to two more words taken into the
 port's buffer, where they wait until the rule allows them. A stream that
 falls behind makes the block pass lines through and count them in UNDERRUN.

@@ -310,18 +310,42 @@ registered, so an entry that drains in a cycle still holds the head word in
 that cycle.
 
 The worst case is a static scene, in which every slot of a block reads the
-same four words. The same four banks are then busy for eight cycles, and the
-window moves on by two words per block. The stream runs through the free
-banks at one word per cycle, parks one word in a busy bank's entry, and waits
-at the next busy bank whose entry is full until the window has moved on and
-the entry has drained, one cycle longer for the registered flag. Followed
-cycle by cycle, this repeats every three blocks with 16 words taken, 5.3
-words per block or 0.67 words per cycle, 2.7 times the need. A testbench run
-with eight candidates, a static field and HEIGHT 24 took words 2 to 255 of
-each line during pixel lines at 0.68 words per cycle, and at 0.684 with
-different current and previous vectors. With four candidates the slots read
-in four of a block's eight cycles, and the stream kept one word per cycle.
-Between lines every bank is free and the stream takes one word per cycle.
+same four words. Slots that read different words leave each bank unread in
+some cycles of the block, and its entry drains in them. In a static scene the
+same four banks are busy for eight cycles, and the window moves on by two
+words per block. The stream runs through the free banks at one word per
+cycle, parks one word in a busy bank's entry, and waits at the next busy bank
+whose entry is full until the window has moved on and the entry has drained,
+one cycle longer for the registered flag. Followed cycle by cycle, this
+repeats every three blocks with 16 words taken, 5.3 words per block or
+0.67 words per cycle.
+
+The window moves more slowly where the runs are clamped at column 0, and the
+refill line is taken early in the pixel line, where this happens. The line
+opens two cycles after block 0's first read, once the line six above has been
+fetched. At an offset of −32 pixels, the furthest to the left for either
+frame, block ``b`` starts its run at column ``8b − 34`` and its first word is
+``2b − 9``, so the runs of blocks 0 to 4 all start at word 0. The window
+stands on words 0 to 3 for the first 40 cycles, moves by one word at block 5
+and by two words a block from block 6 on. The stream puts its words 0 to 9
+into the ten banks, four of them parked, and then waits at word 10. The two
+lines' banks are aligned by their line slots, and in the worst alignment the
+refill line's words 0 and 1 share banks with the fetched line's words 2 and
+3. The window leaves those banks only at blocks 6 and 7, so words 10 and 11
+enter their entries at cycles 49 and 57 of the line, counted from block 0's
+first read, and the steady pattern follows. From the port
+taking word 2 to the port taking word 255, 253 words take 417 cycles. The
+lowest rate during a line is therefore 0.607 words per cycle, 2.4 times the
+need. Each eight pixels of offset less to the left take about eight cycles
+off the line's time, and offsets to the right clamp runs only at the end of the line,
+after the refill line has been taken. ``scripts/refill_rate.py`` follows the
+port buffer, the entries and the bank reads cycle by cycle for every offset
+and alignment.
+
+With four candidates the slots read in four of a block's eight cycles, so
+every parked word is written within its block and the stream takes one word
+per cycle. Between lines every bank is free and the stream takes one word per
+cycle.
 
 The vector rows see at most one read and one write in a block's eight cycles.
 

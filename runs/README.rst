@@ -628,6 +628,7 @@ and DRC is the router's count after detailed routing. Records:
 - :doc:`release_1_2`
 - :doc:`release_1_3`
 - :doc:`capture_mend`
+- :doc:`refill_rate`
 
 The picture ``images/place.png`` is made by ``make image`` from the placed
 DEF.
