@@ -1026,12 +1026,15 @@ and 5 columns before the ``sof``, where every pixel of a frame must follow
 one setting; PHASE 16, 0 and 2 after blanking, whose first pixels must show
 the new setting; and ENABLE 0 with PHASE 160. It checks that the planned
 frames are resident and that processing would have changed their pixels, and
-fails with a line beginning ``bench:`` if they are not. The run ``phases``
-now expects its PHASE 0 frame to pass through. All thirteen runs check the
+fails with a line beginning ``bench:`` if they are not. The same run then
+sends the four frames of the run ``phases`` after blanking, with its frame
+numbers counted from there, and expects the PHASE 0 frame among them to pass
+through. ``phases`` is not run on its own in this revision, so that the
+revision has twelve runs, the most that sign-off allows. All twelve check the
 latency of 32 cycles.
 
 With ``tests/cases/metal_phase_ignored.patch``, which takes the PHASE
-condition out of the metal RTL, ``phasezero`` and ``phases`` fail. No mutant
+condition out of the metal RTL, ``phasezero`` fails. No mutant
 of sign-off's mutants check fell in the new gate, so the mutant figures do
 not cover it. At the three COMMITs near a ``sof`` the design took the new
 setting; a COMMIT taken one frame later was not seen.

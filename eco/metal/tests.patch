@@ -42,7 +42,7 @@
      endfunction
    endclass
  
-@@ -168,7 +179,7 @@
+@@ -170,7 +181,7 @@
    localparam logic [11:0] ADDRESS_COUNT2 = 12'h028;
  
    localparam logic [31:0] ID_BASE = 32'h4842_0100;
@@ -51,7 +51,7 @@
  
    // latency of both revisions
    localparam int SPECIFIED_LATENCY = 32;
-@@ -511,6 +522,7 @@
+@@ -520,6 +531,7 @@
      pix_errored = 1'b0;
      pix_finished = 1'b0;
      pix_last_sof = beat_cycle;
@@ -59,7 +59,7 @@
      lines_done = 0;
    endfunction
  
-@@ -764,6 +776,7 @@
+@@ -773,6 +785,7 @@
      bit pass_allowed;
      bit agrees[2];
      bit agrees_pass;
@@ -67,7 +67,7 @@
      int first;
      int last;
  
-@@ -786,6 +799,13 @@
+@@ -795,6 +808,13 @@
        frame.first_output = output_cycle;
      end
      frame.last_output = output_cycle;
@@ -81,7 +81,7 @@
      if (!beat.occ || !line.in_frame || beat.column >= line.error_column || line.residency == NOT_RESIDENT
          || frame.pictures[0] == null || frame.pictures[1] == null || line.choice == PASSED) begin
        if (got !== pass) begin
-@@ -820,7 +840,7 @@
+@@ -829,7 +849,7 @@
      first = frame.chosen >= 0 ? frame.chosen : 0;
      last = frame.chosen >= 0 ? frame.chosen : frame.alternatives - 1;
      for (int a = first; a <= last; a++) begin
@@ -90,7 +90,7 @@
          traces[a] = processed_pixel(frame.settings[a], beat.line, beat.column, candidates, N_CAND, beat.side,
                                      beat.interpolated, frame.pictures[0], frame.pictures[1]);
          if (!traces[a].complete) begin
-@@ -837,7 +857,7 @@
+@@ -846,7 +866,7 @@
      pass_allowed = !processing_required;
  
      // the same pixel at other scales, on two columns in 16 and at the frame's first and last pixels
@@ -99,7 +99,7 @@
          && (beat.column % 16 < 2 || (beat.line == 0 && beat.column == 0)
              || (beat.line == frame.height - 1 && beat.column == COLUMNS - 1))) begin
        int scales[$];
-@@ -871,7 +891,7 @@
+@@ -880,7 +900,7 @@
                       frame.id, beat.line, beat.column, got.y, got.c, values[first].y, values[first].c,
                       last != first ? $sformatf(" or y %0d c %0d", values[last].y, values[last].c) : "",
                       pass.y, pass.c, line.residency.name(), frame.settings[first].phase));
@@ -108,7 +108,7 @@
          report_traces--;
          report_trace(beat, traces[first], candidates);
        end
-@@ -881,7 +901,30 @@
+@@ -890,7 +910,30 @@
        frame.processed++;
      end
  
@@ -140,7 +140,7 @@
      if (line.residency == UNCERTAIN && line.choice == OPEN) begin
        if (got !== pass) begin
          line.choice = PROCESSED;
-@@ -891,7 +934,7 @@
+@@ -900,7 +943,7 @@
          underrun_low++;
        end
      end
@@ -149,7 +149,7 @@
        if (agrees[0] && !agrees[1]) begin
          frame.chosen = 0;
        end else if (agrees[1] && !agrees[0]) begin
-@@ -1661,8 +1704,8 @@
+@@ -1716,8 +1759,8 @@
      release_pixel_reset();
      repeat (10) @(posedge clk_fab);
      read_register(ADDRESS_ID, id);
@@ -160,7 +160,46 @@
      end
      final_revision = 1'b1;
      wait_pixel_status(1'b0);
-@@ -1851,7 +1894,7 @@
+@@ -1809,14 +1852,20 @@
+     $display("FIGURE pixels_per_cycle %0.3f", span > 0 ? real'(outputs) / real'(span) : 0.0);
+   endtask
+ 
+-  task automatic run_phases();
++  task automatic run_phases(bit after_phasezero = 1'b0);
+     frame_plan_t plan;
+     int phases[4];
++    int first;
+ 
+     // phases off the multiples of 16, so that the low product bits reach the rounding
+     phases = '{37, 93, 201, 0};
+-    start_up(settings_with(phases[0], 16));
+-    start_refill();
++    if (after_phasezero) begin
++      between_frames(settings_with(phases[0], 16));
++    end else begin
++      start_up(settings_with(phases[0], 16));
++      start_refill();
++    end
++    first = next_frame_id;
+     plan = default_plan();
+     plan.occ_mode = OCC_RANDOM;
+     plan.side_mode = SIDE_PIXEL;
+@@ -1829,10 +1878,10 @@
+       end
+     end
+     drain();
+-    require_resident(0, 3, "phases");
+-    for (int id = 0; id < 4; id++) begin
+-      if (frames[id].settings[0].phase != phases[id]) begin
+-        fail($sformatf("bench: frame %0d ran at phase %0d", id, frames[id].settings[0].phase));
++    require_resident(first, first + 3, "phases");
++    for (int k = 0; k < 4; k++) begin
++      if (frames[first + k].settings[0].phase != phases[k]) begin
++        fail($sformatf("bench: frame %0d ran at phase %0d", first + k, frames[first + k].settings[0].phase));
+       end
+     end
+     check_counters("phases");
+@@ -1906,7 +1955,7 @@
      start_up(settings_with(128, 16), 1'b0);
  
      // reset values and ID
@@ -169,7 +208,7 @@
      expect_register(ADDRESS_STATUS, 32'h2, "STATUS after start-up");
      expect_register(ADDRESS_COUNT0, 32'h0, "COUNT0 after reset");
      expect_register(ADDRESS_COUNT1, 32'h0, "COUNT1 after reset");
-@@ -1868,7 +1911,7 @@
+@@ -1923,7 +1972,7 @@
      expect_register(ADDRESS_HEIGHT, 32'h7FF, "HEIGHT unused bits");
      expect_register(ADDRESS_WEIGHT, 32'hFFF, "WEIGHT unused bits");
      expect_register(ADDRESS_CSCALE, final_revision ? 32'hF : 32'h0, "CSCALE");
@@ -178,7 +217,7 @@
  
      // unmapped addresses
      unmapped = '{12'h02C, 12'h400, 12'hFFC};
-@@ -2567,6 +2610,108 @@
+@@ -2678,6 +2727,108 @@
      check_counters("chroma", 1'b0);
    endtask
  
@@ -287,11 +326,15 @@
    initial begin : main
      realtime limit;
      $timeformat(-9, 1, " ns", 0);
-@@ -2586,6 +2731,7 @@
+@@ -2698,6 +2849,11 @@
        "align": run_align();
        "settings": run_settings();
        "chroma": run_chroma();
-+      "phasezero": run_phasezero();
++      // the phases frames follow in the same run, so that the revision keeps twelve runs
++      "phasezero": begin
++        run_phasezero();
++        run_phases(1'b1);
++      end
        default: fail($sformatf("no run named %s", test_name));
      endcase
      if (measured_latency < 0) begin
