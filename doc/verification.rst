@@ -1070,6 +1070,13 @@ Known weaknesses
   resident. A scale loaded early is seen on the last pixels of frame 0, which
   frame 1 follows with no gap, and one loaded late on the first pixel of frame
   2, which follows blanking.
+- The metal revision's run ``phasezero`` needs the start of a simulation.
+  Its COMMITs near a ``sof`` are placed by pixel column, and after the four
+  frames of ``phases`` the clocks' phase put one of them a frame later, which
+  the run's later COMMITs do not allow for. At a HEIGHT of 10 its checks that
+  the first and last pixels of a frame would change with the rule turned
+  failed on the random pictures. Its frames therefore come first and at
+  HEIGHT 16, and ``phases`` follows them.
 
 Not covered
 -----------
