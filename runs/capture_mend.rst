@@ -222,3 +222,51 @@ final revision's eleven runs, the metal revision's ``phasezero`` and the
 capture mend's ``capture`` make thirteen, and sign-off allows twelve. The
 miss stands in ``signoff/pending`` until one run of the metal revision's
 testbench takes in another.
+
+Twelve runs and the release runs
+--------------------------------
+
+The metal revision's run ``phasezero`` now sends the four frames of
+``phases`` after its own ten, and ``phases`` is no longer listed on its own
+in that revision (d025290). Its function checks then passed on the metal
+sources::
+
+    PASS  bench        16 of 16 items passed, 51 s
+    PASS  coverage     3 of 3 items passed, 62 s
+    PASS  mutants      2 of 2 items passed, 559 s
+
+with 100% of lines, 99.7% of branches, 90% of mutants and 85% of the
+control logic's. The folded run fails on the final revision's RTL and with
+``tests/cases/metal_phase_ignored.patch``, as ``phasezero`` did alone. Two
+other orders failed. After ``phases``, one of ``phasezero``'s COMMITs near a
+``sof`` was taken a frame later, and at the capture frames' HEIGHT of 10 its
+checks on the first and last pixels of a frame failed on the random
+pictures (verification notes, Known weaknesses).
+
+Sign-off's release runs (``--release``) on the working build, one at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Base ECO, layout of a6b50f0
+     - Release 1.2, layout of 9bf68b4
+   * - verdict
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - setup / hold (ns)
+     - +0.444 / +0.102
+     - +0.093 / +0.037
+   * - DRC, LVS
+     - clean, the extra rules not run
+     - clean, the extra rules not run
+   * - run time
+     - 31 minutes
+     - 34 minutes
+
+Each release run's ``record`` check held its figures to the ``--record``
+run's (18 of 18 items). Release runs leave out the kit's extra DRC rules for
+a design of over 10,000 cells, and the whole runs with ``--record`` passed
+them. Release 1.2's clock tree still misses the timing plan's skew and
+advance (``signoff/pending``); sign-off's own clocks check passed.
