@@ -595,6 +595,16 @@ decided something.
      - release 1.2's routes and 19 nets
      - 0
      - 1.969, release 1.2's cells
+   * - metal revision, release 1.3, twelve bench runs, whole sign-off run
+       with --record (SIGNOFF PASS)
+     - 9d921ed, bench of d025290
+     - sign-off, extracted
+     - 0.092
+     - 0.00
+     - 0.037
+     - release 1.2's routes and 19 nets
+     - 0
+     - 1.969, release 1.2's cells
 
 Overflow is that of the global route, in tracks over the adjusted capacity,
 and DRC is the router's count after detailed routing. Records:

@@ -243,30 +243,55 @@ other orders failed. After ``phases``, one of ``phasezero``'s COMMITs near a
 checks on the first and last pixels of a frame failed on the random
 pictures (verification notes, Known weaknesses).
 
+The metal revision's whole sign-off run with ``--record`` on the layout of
+9d921ed, with the testbench of d025290, then gave SIGNOFF PASS in 70
+minutes, beside a CI run on a clean clone::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 262 s
+    PASS  slack        42 of 42 items passed, 974 s
+    PASS  frozen       18 of 18 items passed, 1018 s
+    PASS  lvs          11 of 11 items passed, 1604 s
+    PASS  mutants      2 of 2 items passed, 2158 s
+    PASS  drc          3 of 3 items passed, 4087 s
+    SIGNOFF PASS bulbul_hr_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup (+0.092 ns), hold (+0.037 ns) and power (184.6 mW) are those of the
+failed run, so ``runs/signoff.csv`` did not change. The mutants check noted
+that its survivors were not tried for equivalence, because the synthesis
+step for that trial was killed (exit -9), with the CI run beside it. The
+check passed on the caught share alone.
+
 Sign-off's release runs (``--release``) on the working build, one at a time:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 22 26 26 26
 
    * - Figure
      - Base ECO, layout of a6b50f0
      - Release 1.2, layout of 9bf68b4
+     - Release 1.3, layout of 9d921ed
    * - verdict
+     - SIGNOFF PASS, 31 checks
      - SIGNOFF PASS, 31 checks
      - SIGNOFF PASS, 31 checks
    * - setup / hold (ns)
      - +0.444 / +0.102
      - +0.093 / +0.037
+     - +0.092 / +0.037
    * - DRC, LVS
+     - clean, the extra rules not run
      - clean, the extra rules not run
      - clean, the extra rules not run
    * - run time
      - 31 minutes
      - 34 minutes
+     - 32 minutes
 
 Each release run's ``record`` check held its figures to the ``--record``
 run's (18 of 18 items). Release runs leave out the kit's extra DRC rules for
 a design of over 10,000 cells, and the whole runs with ``--record`` passed
-them. Release 1.2's clock tree still misses the timing plan's skew and
-advance (``signoff/pending``); sign-off's own clocks check passed.
+them. Release 1.2's clock tree, which the metal revision keeps, still misses the
+timing plan's skew and advance (``signoff/pending``); sign-off's own clocks
+check passed in every run.
