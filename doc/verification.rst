@@ -106,7 +106,7 @@ checks every output pixel, the counters and the latency, and prints
        and moving vectors, as a sustained load
      - 49,152
    * - ``phases``
-     - phases 64, 128, 201 and 0 in turn, small odd and even offsets, random
+     - phases 37, 93, 201 and 0 in turn, small odd and even offsets, random
        occlusion, Cb and Cr of every output column
      - 65,536
    * - ``edges``
